@@ -100,11 +100,12 @@ sets ``ERROR.LAST_EARLY``, low on the 2048th sets ``ERROR.LAST_MISSING``. The
 window is processed normally in both cases.
 
 ``edge_ready`` is driven by a flip-flop. It is high only while the window is
-loading, and is low during reset, during the other phases, while
+loading, and is low during a core reset, during the other phases, while
 ``bist_ready`` is high and while the block is disabled. A window starts at the
 edge that accepts its first beat and then always runs to the end of its drain.
 When ``bist_en`` is high or ``CTRL.ENABLE`` is 0 and no beat of the next window
-has been accepted, ``edge_ready`` falls within two cycles.
+has been accepted, ``edge_ready`` falls within two cycles. A beat accepted
+before it falls starts a window, which completes before ``bist_ready`` rises.
 
 Distance stream
 ~~~~~~~~~~~~~~~
@@ -145,7 +146,9 @@ AXI4-Lite registers
 -------------------
 
 The port is an AXI4-Lite slave on ``axi_clk`` with 12-bit byte addresses and
-32-bit data. It takes one write and one read at a time. Address and data of a
+32-bit data. Address bits 1:0 are ignored. It takes one write and one read
+at a time, and ``s_axi_awready`` and ``s_axi_wready`` stay low while a write
+response is pending. Address and data of a
 write may come in either order or together. Every response is OKAY. Reads of
 unmapped addresses return 0, and writes to them or to read-only registers are
 ignored. A write changes only the bytes whose strobe is set. When a read and a
@@ -166,9 +169,11 @@ Offset  Name             Type Reset        Contents
 ======= ================ ==== ============ ==========================================
 
 ``CTRL.ENABLE`` at 1 lets the sequencer start windows. At 0 the window in
-progress completes and no other starts. ``STATUS.BUSY`` is 1 from the first
+progress completes and no other starts. During an AXI reset the core keeps
+the last ``CTRL.ENABLE`` it saw, and after it ``CTRL.ENABLE`` reads 1 again.
+``STATUS.BUSY`` is 1 from the first
 accepted beat of a window to its last distance beat. ``STATUS.PHASE`` is 0
-idle, 1 load, 2 column pass, 3 row pass, 4 drain. ``STATUS.CORE_RESET`` is 1
+idle (also while ``edge_ready`` waits for the first beat), 1 load, 2 column pass, 3 row pass, 4 drain. ``STATUS.CORE_RESET`` is 1
 while the core domain is in reset, and the other ``STATUS`` bits then read 0.
 ``STATUS`` lags the core by at most three ``clk`` cycles.
 
@@ -176,7 +181,9 @@ At the end of every window (the edge that accepts its last distance beat) the
 core sends one event that sets ``WINDOW_CYCLES``, increments ``WINDOW_COUNT``
 and sets the error bits that the window raised. An event and a write of 1 to
 the same ``ERROR`` bit in the same cycle leave the bit set. An event that falls
-while the AXI domain is in reset is not recorded.
+while the AXI domain is in reset is not recorded, and so may be the event of a
+window that ends within two ``clk`` cycles before the core domain enters
+reset.
 
 BIST port
 ---------
@@ -186,7 +193,8 @@ through their functional pins. It owns the macros only between windows.
 
 ``bist_ready`` is driven by a flip-flop. It rises once ``bist_en`` is high, no
 window is in progress, and both resets are released, and it falls within two
-cycles of ``bist_en`` falling or either reset asserting. An access is accepted
+cycles of ``bist_en`` falling or of either domain entering reset (the
+synchronizer adds two cycles of that domain's clock after the pin). An access is accepted
 at an edge where ``bist_valid`` and ``bist_ready`` are both high, and at most
 one is accepted a cycle. Accesses presented while ``bist_ready`` is low are
 ignored.
@@ -259,15 +267,18 @@ Scan
 straight from their pins, and the macros are disabled. Clock gates take
 ``scan_en`` as their test enable. ``scan_in[i]`` and ``scan_out[i]`` are
 chain ``i``. Chains 0 to 15 lie in the engines (engine ``i / 4``), chains 16
-to 19 in the top's own logic, and chains 19 and up hold the ``axi_clk``
-flip-flops only. No chain holds more than 1,000 flip-flops.
+to 19 in the top's own logic, and chain 19 holds the ``axi_clk`` flip-flops
+only. No chain holds more than 1,000 flip-flops. The chain counts, and so the
+widths of ``scan_in`` and ``scan_out``, are fixed with ``FifoDepth`` after the
+first synthesis.
 
 Engine partition ports
 ----------------------
 
-Every signal port of ``kampar_engine`` is driven by a flip-flop or captured by
-one inside the partition, and all of them except ``clk`` sit on the tile-buffer
-edge.
+Every functional port of ``kampar_engine`` is driven by a flip-flop or
+captured by one inside the partition. ``test_mode`` and ``scan_en`` are static
+in each mode and go straight to the macro enables and clock gates. All ports sit on the tile-buffer edge, with ``clk`` at
+its middle.
 
 ===================== ===== ===== =================================================
 Port                  Dir   Width Function
@@ -359,6 +370,8 @@ Engine BIST
 ~~~~~~~~~~~
 
 While ``bist_en`` is high the engine is idle and its stack macro pins follow the
-BIST inputs. A request sampled at edge a (``bist_valid`` high) is applied to the
+BIST inputs. A stack word holds the vertex in bits 6:0, ``dy`` in bits 13:7,
+the orientation in bits 19:14 and the boundary (two's complement) in bits
+28:20, with bits 31:29 zero. A line uses addresses 0 to 127. A request sampled at edge a (``bist_valid`` high) is applied to the
 macro at edge a + 1, and for a read ``bist_dout_valid`` and ``bist_dout`` are
 sampled by the top at edge a + 3.

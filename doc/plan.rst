@@ -1,0 +1,771 @@
+Kampar-EDT plan
+===============
+
+Kampar-EDT computes, for every pixel of a 128 x 128 edge window, the exact
+squared Euclidean distance to the nearest edge pixel and the 6-bit orientation
+of that edge. It is built in the IHP SG13G2 PDK for a 118 MHz core clock as two
+levels, the top ``kampar_edt`` and the partition ``kampar_engine``, which is
+hardened once and placed four times. Ports and registers are specified in the
+Kampar-EDT interface.
+
+The transform is separable. A column pass finds, for every pixel, the vertical
+distance ``dy`` to the nearest edge in its column. A row pass then takes the
+lower envelope of the parabolas ``(x - x')^2 + dy(x')^2`` along every row. Both
+passes run in the same four envelope engines and in place in one tile buffer,
+so a window is loaded once, transformed twice and drained once.
+
+Units
+-----
+
+========================= ========= ===============================================
+Unit                      Level     Function
+========================= ========= ===============================================
+``kampar_ingest``         top       accepts the edge stream and writes the two
+                                    words of each beat into one bank
+``kampar_tile_buffer``    top       eight 512x64 macros, their read-data
+                                    registers and the bank mux
+``kampar_bank_arbiter``   top       request and write registers with their skid
+                                    entries, merging of column-pass traffic, one
+                                    access per macro per cycle
+``kampar_sequencer``      top       window phases, pass starts, window cycle count
+                                    and the window event
+``kampar_output_packer``  top       reads the finished window in raster order and
+                                    drives the distance stream
+``kampar_axi_regs``       top       AXI4-Lite register file on ``axi_clk``
+``kampar_bist_port``      top       registers the macro BIST port, which acts as
+                                    one more requester between windows
+``kampar_engine``         partition read FIFO, pixel unpack, build loop, divider,
+                                    double-buffered stack, fill sweep, pack and
+                                    write-back FIFO
+========================= ========= ===============================================
+
+SRAMs, clock gates and reset synchronizers are instantiated only through the
+wrappers ``kampar_sram_512x64``, ``kampar_sram_256x32``, ``kampar_clock_gate``
+and ``kampar_reset_sync``. The sizing parameter ``FifoDepth`` lives in the
+package ``kampar_pkg``, so the partition is instantiated without parameter
+overrides. Each engine reads its index from ``engine_id``, which is tied at the
+top.
+
+Algorithm
+---------
+
+Both passes work on lines of 128 positions. Some positions of a line carry a
+vertex with a height ``f``.
+
+====== ====================== ============================ ===========
+Pass   Line, position p       Vertex where                 f(p)
+====== ====================== ============================ ===========
+column column x, p = row      the edge flag is set         0
+row    row y, p = column      the column-edge flag is set  dy(p)^2
+====== ====================== ============================ ===========
+
+With ``F(p) = f(p) + p^2`` the parabola of vertex p, evaluated at position q,
+is ``q^2 - 2qp + F(p)``. The parabolas of two vertices v < q meet at
+``s(v, q) = (F(q) - F(v)) / (2 (q - v))``.
+
+Build
+~~~~~
+
+Vertices enter in increasing position. For each vertex q, while the stack holds
+at least two entries, with ``v`` on top and ``u`` below it, ``v`` is popped if
+
+.. code-block:: text
+
+   (F(q) - F(v)) * (v - u) <= (F(v) - F(u)) * (q - v)
+
+This is ``s(v, q) <= s(u, v)`` without a division. Then q is pushed with the
+boundary ``z = floor(s(v, q))`` against the new top v, clamped to [-1, 128].
+On an empty stack q is pushed with z = -1. The floor rounds toward minus
+infinity. The clamp changes no result, because the fill passes a boundary below
+0 at every position of the line and one above 127 at none.
+
+Fill
+~~~~
+
+The fill starts with k = 0 at the bottom of the stack. For q = 0 to 127 it
+advances k while an entry k + 1 exists and ``z[k+1] < q``, and then writes
+position q from vertex ``v_k``.
+
+====== ========================================================================
+Pass   Value written at position q
+====== ========================================================================
+column column-edge flag 1, ``dy = |q - v_k|``, orientation of ``v_k``
+row    ``min((q - v_k)^2 + dy_k^2, 1023)``, orientation of ``v_k``
+====== ========================================================================
+
+A column without a vertex is written as 16 zero bits (flag 0). A row without a
+vertex occurs only when no column holds an edge, and is written as 1023 with
+orientation 0, so a window with no edge gives 1023 and orientation 0 at every
+pixel.
+
+In the column pass ``F(p) = p^2`` and ``s(v, q) = (v + q) / 2``. Successive
+boundaries therefore rise by at least one, so the column pass never pops and
+its fill never advances twice at one position. A column-pass fill takes 128
+cycles. In the row pass the fill advances past each vertex once, so a row-pass
+fill takes at most 128 + 127 = 255 cycles.
+
+Tie rule
+~~~~~~~~
+
+Among the edge pixels at the least squared distance from a pixel, the one with
+the smallest column is taken, and among those the one with the smallest row.
+Its orientation is returned, and the clamp to 1023 applies to the distance
+only. The comparisons above give this rule with no extra logic.
+
+* For an integer position q, ``floor(s) < q`` holds exactly when ``s < q``. At
+  a position where the parabolas of ``v_k`` and ``v_k+1`` meet, the fill does
+  not advance, because it advances only while z < q. The position stays with
+  the earlier vertex, which has the smaller position.
+* Where three parabolas u < v < q meet at one point, the pop test holds with
+  equality, so v is popped and the point stays with u. In general v is popped
+  only when the tie rule would give it no position, so popping never changes
+  the result.
+* In the column pass the earlier vertex is the smaller row. In the row pass it
+  is the smaller column. Within one column all candidates at the least squared
+  distance have the same ``dy``, and the column pass has already chosen the
+  smallest row among them.
+
+Pixel formats
+~~~~~~~~~~~~~
+
+A buffer word holds four pixels. Lane i, in bits ``16i+15:16i``, is the pixel at
+column ``4w + i``. A pixel is rewritten in place by each pass.
+
+============ ====================================================== ==================
+After        Format (16 bits)                                       Written by
+============ ====================================================== ==================
+LOAD         ``{edge, 7'b0, 2'b0, orientation}``                    ingest
+COLUMN       ``{column_edge, dy[6:0], 2'b00, orientation}``         column-pass fill
+ROW          ``{d2[9:0], orientation}``                             row-pass fill
+============ ====================================================== ==================
+
+The orientation after LOAD is stored as received and is ignored where the edge
+flag is 0. The ROW format is the distance-stream pixel, so the output packer
+sends buffer words unchanged.
+
+Window sequence
+---------------
+
+The sequencer takes one window at a time through four phases, with no overlap
+between windows. ``STATUS.PHASE`` reports the phase.
+
+========= ===========================================================================
+Phase     Operation
+========= ===========================================================================
+IDLE      ``edge_ready`` is raised while ``CTRL.ENABLE`` is 1 and no BIST
+          request is pending. The window starts at the edge that accepts its
+          first beat.
+LOAD      2,048 beats at one per cycle. Each beat is written as two words into the
+          even and odd macros of bank ``y % 4`` in the same cycle. The 2,048th
+          accepted beat ends the load.
+COLUMN    ``seq_start`` with ``seq_pass`` = 0 to all four engines. The phase ends
+          once every engine has pulsed ``seq_done`` and the top's request, skid and
+          write registers are empty.
+ROW       the same with ``seq_pass`` = 1
+DRAIN     the output packer reads the 4,096 words in raster order, one per cycle.
+          The edge that accepts the last distance beat ends the window, sends the
+          window event and returns the sequencer to IDLE.
+========= ===========================================================================
+
+Cycle budget
+~~~~~~~~~~~~
+
+The window time is counted from the edge that accepts the first edge beat to
+the edge that accepts the last distance beat, with both streams always ready.
+The worst case is the window that maximizes stack pops.
+
+=================== ============================================================ ==============
+Phase               Work                                                         Cycles
+=================== ============================================================ ==============
+LOAD                2,048 beats                                                  2,048
+COLUMN              32 groups x (128 pixels + 16 turnaround), last fill 128      4,736
+ROW                 32 rows per engine x (128 pixels + 127 pops + 16             8,928
+                    turnaround), last fill and write-back 256
+DRAIN               4,096 words                                                  4,096
+fill and switches   pipeline fill at each phase, write-queue drain at each pass  about 100
+                    end, stalls at column-pass group boundaries                  (estimate)
+total                                                                            about 19,900
+=================== ============================================================ ==============
+
+The specification's limit is 28,000 cycles, which leaves about 8,100 cycles
+(29%). At 8.47 ns a window takes about 169 us. The line turnaround of 16 cycles
+is an estimate. It covers the last boundary leaving the divider, the flush of
+the stack's top entries and the stack swap. The four engines run their rows in
+parallel, so the ROW phase is the longest engine's time. A row costs at most
+128 + 127 cycles, one for each position and one for each pop, because a vertex
+is popped at most once and the bottom one never. The fill of one line overlaps the build of the next, and both are at most
+255 cycles, so only the last fill of a pass adds to the time.
+
+Tile buffer
+-----------
+
+The buffer holds one window of 128 x 128 pixels at 16 bits in eight
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros, two per bank. A pixel at row y,
+column x lies in word ``w = x / 4``, lane ``x % 4``, at the word address
+``{y[6:0], w[4:0]}`` of the partition ports.
+
+========================== ===============================
+Field                      Value
+========================== ===============================
+bank                       ``y % 4``
+macro within the bank      ``w % 2`` (even or odd macro)
+macro address (9 bits)     ``{y / 4, w / 2}``
+========================== ===============================
+
+The mapping gives the three properties that the cycle budget rests on.
+
+* LOAD writes the two words of a beat (``w`` = 2j and 2j + 1) into the two
+  macros of one bank in one cycle.
+* In the column pass, group g reads words ``{y, g}`` for y = 0 to 127 from
+  macros of parity ``g % 2``, while the fill of group g - 1 writes back to
+  parity ``(g - 1) % 2``. Consecutive rows rotate over the four banks.
+* In the row pass engine b reads and writes only bank b.
+
+Arbitration
+~~~~~~~~~~~
+
+A macro never receives two accesses in one cycle. Ingest, the engines, the
+output packer and the BIST port reach the macros only through the arbiter, and
+the phases keep them apart, so conflicts arise only between the reads and
+write-backs of one pass. No pass reads a word after writing it, so the order of
+a read and a write on one macro never changes data.
+
+* A write and a read on one macro in one cycle: the write is served and the read
+  one cycle later.
+* Column-pass reads: the four engines issue the same sequence in lockstep. One
+  read is issued when all four have requested the word, and the word is
+  broadcast. Each engine takes its own lane.
+* Column-pass writes: the four lanes of one word are merged into one full-word
+  write once all four are present.
+* At a column-pass group boundary the read-ahead of group g + 1 can meet the
+  write-back tail of group g - 1 on one macro. The merged write goes first and
+  all four engines stall together for one cycle. Reads and writes then advance
+  one row per cycle on different banks, so they do not meet again in that
+  boundary.
+* In the row pass the read of row ``y + 4`` and the write-back of row y can meet
+  on one macro of bank b. The write goes first and the engine's FIFOs absorb the
+  stall.
+
+Read path and latency
+---------------------
+
+An engine's read takes four clock edges from its request port to the capture of
+the data at its read-data port, without contention, in both passes.
+
+==== ============================================================= ============
+Edge Stage                                                         Place
+==== ============================================================= ============
+0    engine launches ``rd_req_*`` from a flop at its port edge     partition
+1    request register (or skid bypass), then arbitration and       top channel
+     macro select drive the macro pins with no register between
+2    macro captures address and enable                             macro
+3    read-data register at the macro pins, no logic before it      top channel
+4    bank mux and broadcast wire, captured by the read FIFO        partition
+==== ============================================================= ============
+
+The macro's clock to output is 6.4 to 6.7 ns at the slow corner. With 5% OCV and
+0.25 ns of uncertainty that leaves about 1.2 ns of the 8.47 ns cycle for the
+wire and setup of the read-data register, which is why that register sits at
+the pins. The bank mux and the long wires to the engines get the whole next
+cycle. The path from the request register through arbitration to the macro
+pins also has one cycle and is checked at sign-off at the slow corner.
+
+Every accepted ``bist_valid`` follows the same stages. A buffer read accepted
+at edge t passes the BIST port register (t), the request register (t + 1), the
+macro (t + 2) and the read-data register (t + 3), and is loaded into the output
+register at t + 4. A stack read passes the BIST port register (t), the engine's
+input flop (t + 1), the stack macro (t + 2) and the engine's output flop
+(t + 3), and reaches the same output register at t + 4. Both therefore appear
+at edge t + 5, which is the interface's ``BistReadLatency``.
+
+Stop protocol
+~~~~~~~~~~~~~
+
+Every partition port is registered on both sides, so ``rd_req_ready`` is a stop
+signal with a fixed lag, not a handshake. The engine launches at an edge only if
+its registered copy of ``rd_req_ready`` from the edge before was high. Suppose
+the request captured at edge s cannot go to the macro at edge s + 1. The top's
+``rd_req_ready`` flop falls at edge s + 1, the engine's copy at edge s + 2, and
+the engine launches nothing at edge s + 3. The requests launched at edges s,
+s + 1 and s + 2 still arrive while the request register is occupied, three in
+all.
+
+Each request register and each write register in the top has three skid entries
+behind it, so every request is taken exactly once and in order. The top holds
+``rd_req_ready`` high only while its queue has room for every request that can
+still arrive, so the skid entries never overflow. The skid entries are bypassed
+when empty, so an unstalled request still reaches the macro at edge 2.
+``wr_valid`` and ``wr_ready`` follow the same rule. A bench assertion fails on
+any skid overflow.
+
+FIFO depth
+~~~~~~~~~~
+
+An engine launches a read only when its read FIFO has an entry that no
+outstanding request has claimed. The entry stays claimed for the round trip of
+four cycles, one stall at a macro, and the three-cycle stop lag of the request
+port, eight cycles in the worst case. In the column pass the engine takes one
+word per cycle, so a ``FifoDepth`` of 8 keeps full rate. The write-back FIFO
+faces the same stall and lag on the write port.
+
+A depth of 16 is planned, which keeps full rate when a second stall falls while
+the skid entries are still draining. The cycle budget is counted at 16. The
+FIFOs are the partition's size driver (2,304 flops at 16), so ``FifoDepth`` is
+fixed after the first synthesis, between 8 and 32, at the value that brings the
+partition nearest 14,000 placed cells. The partition outline and the scan
+chains are fixed with it.
+
+Envelope engine
+---------------
+
+Pixels of a line enter the build loop at one per cycle from the read FIFO. In
+the row pass the engine unpacks four pixels from each word. A position without a
+vertex takes its cycle and is skipped.
+
+The pop test makes one decision per cycle and cannot be pipelined. ``F`` fits 15
+bits (at most 2 x 127^2 = 32,258), its differences 16 bits signed, and vertex
+distances 7 bits, so the test is two 16 x 8 multiplies, a compare and the
+stack-top mux. The top four stack entries are held in flops with their ``F``
+values, and a refill from the stack macro is read two cycles before it can be
+needed. Back-to-back pops then never wait for the macro, and neither the macro's
+clock to output (5.2 to 5.6 ns at the slow corner) nor the squaring of a
+refilled ``dy`` lies in the loop.
+
+A pipelined divider computes each pushed boundary at one division per cycle.
+The quotient is clamped to [-1, 128], so it needs only a sign and eight bits.
+The result is dropped if its entry was popped first. The stack macros' bit masks
+are tied to all ones, so every stack write is a whole entry. An entry is
+therefore spilled to the macro only after its boundary has left the divider,
+and entries waiting for a boundary stay in flops with the top four.
+
+The stack is double-buffered in two ``RM_IHPSG13_2P_256x32_c2_bm_bist`` macros
+behind ``kampar_sram_256x32``, one for the line being built and one for the line
+being filled, swapped at every line. The build spills on port A and refills on
+port B of its macro, and the fill reads port B of the other. The two ports of
+one macro never access one address in the same cycle.
+
+============ ===== ======
+Stack field  Bits  Range
+============ ===== ======
+vertex       7     0 to 127
+``dy``       7     0 to 127
+orientation  6
+boundary     9     -1 to 128
+============ ===== ======
+
+The fill emits one pixel per cycle and can advance one vertex in the same cycle.
+A second advance at one position costs one more cycle. The engine packs the row
+pass's pixels four to a word and writes each word with all four lanes. In the
+column pass it writes its own lane of every word, with ``wr_lanes`` one-hot.
+
+BIST ownership
+--------------
+
+The BIST port owns the macros only between windows. Raising ``bist_en`` stops
+the sequencer from starting another window. ``bist_ready`` rises once the
+current window has drained and both domains are out of reset, and
+``edge_ready`` stays low while it is high. The top then raises each engine's
+``bist_en``, and an idle engine hands its stack macro pins to its BIST inputs.
+Buffer accesses go through the arbiter as one more requester.
+
+Every BIST access uses the functional pins. The macros' own BIST pins are tied
+off (``A_BIST_EN`` low), which keeps them off the hold-fixing list and means
+that a change of ``bist_en`` never switches a macro's input path.
+
+Clocks
+------
+
+============= ======================= ================ ============================
+Clock         Period, func            Period, shift    Source
+============= ======================= ================ ============================
+``clk``       8.47 ns (118 MHz)       40 ns (25 MHz)   chip clock generator
+``axi_clk``   16.94 ns (``clk`` / 2)  40 ns (25 MHz)   chip clock generator
+============= ======================= ================ ============================
+
+In functional mode ``axi_clk`` is ``clk`` divided by two at the chip's clock
+generator, with its rising edges on alternate rising edges of ``clk``. The
+constraints define it as a clock generated from ``clk`` at its own port, so the
+two domains are timed as synchronous and no synchronizer lies between them.
+The skew between the ``clk`` and ``axi_clk`` ports must stay within 0.25 ns of
+either sign at the block's pins. Chip integration must check this, because
+neither the block's sign-off nor its Liberty model can see the divider. The
+constraints add the skew to the uncertainty of every path between the clocks.
+
+================================ ========= ========
+Paths                            Setup     Hold
+================================ ========= ========
+within ``clk`` or ``axi_clk``    0.25 ns   0.05 ns
+between ``clk`` and ``axi_clk``  0.50 ns   0.30 ns
+================================ ========= ========
+
+These hold in both modes, with 5% OCV derates. No path between the clocks is a
+multicycle path, because the core cannot tell which ``clk`` edge is also an
+``axi_clk`` edge. A path between the clocks therefore has one ``clk`` period in either
+direction.
+
+The clock enters on the north edge in the gap between engines 0 and 1 and is
+rooted in the spine. Each partition's clock pin is placed at the middle of its
+port edge.
+
+Signals between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+No one-cycle strobe crosses between the domains. Events are toggles with their
+data held, and controls and states are levels.
+
+==================================== ============ ==============================
+Signal                               Direction    Kind
+==================================== ============ ==============================
+``CTRL.ENABLE``                      AXI to core  level
+window event                         core to AXI  toggle, with ``WINDOW_CYCLES``
+                                                  and error bits held until the
+                                                  next event
+``STATUS`` fields                    core to AXI  levels
+core reset state                     core to AXI  level from a core flop
+AXI reset state                      AXI to core  level from an AXI flop
+==================================== ============ ==============================
+
+The receiving domain detects a toggle against a previous-value flop. That flop
+has no reset and keeps sampling through either domain's reset. A change is
+acted on only while both domains are out of reset and after the two values have
+matched once. A reset of either domain alone then never replays an old event,
+for example after an odd number of windows has left the toggle at 1. Because
+the flop samples during reset, a reset of the minimum length also gives it a
+known value after power-up.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are each synchronized in their own domain by a
+``kampar_reset_sync``, two flops without asynchronous clear. The second flop
+drives every reset of the domain, so assertion and release both reach every
+flop of the domain, crossing flops included, on one clock edge. The reset net
+changes only on a clock edge, so recovery and removal are timed like any other
+path. The partitions receive the synchronized core reset. The block leaves reset
+two cycles of its own clock after the pin is released. In ``test_mode`` the
+synchronizers are bypassed and both resets come straight from their pins.
+
+Each reset must last at least 4 cycles of its own clock with both clocks
+running (33.9 ns for ``rst_n`` and 67.8 ns for ``axi_rst_n`` in functional
+mode). The first sample may be lost to metastability, so 4 cycles give the
+synchronizer at least three clean samples and the domain at least three edges
+of reset. Every pipeline valid flop, skid entry and FIFO pointer clears on the
+first of them. For the core reset, three ``clk`` edges always span an
+``axi_clk`` edge, so the AXI domain sees the core's reset state.
+
+A reset of one domain alone behaves as given in the Kampar-EDT interface,
+Clocks and resets. A core reset abandons the window in progress and returns
+the engines, arbiter, skid entries, sequencer, ingest, packer and BIST port to
+idle. The macros are not reset, so the buffer and stack contents are undefined.
+The AXI registers keep their values and ``STATUS.CORE_RESET`` reads 1. An AXI
+reset returns the AXI registers to their reset values. While the AXI domain is
+in reset the core holds the last ``CTRL.ENABLE`` it saw, so the reset issues no
+command and windows go on. Their events are not recorded, and ``bist_ready``
+falls. No port accepts a transfer while
+the logic behind it is in reset.
+
+Scan and modes
+--------------
+
+======= ============= =========== ==================================
+Mode    ``test_mode`` ``scan_en`` Clocks
+======= ============= =========== ==================================
+func    0             0           ``clk`` 118 MHz, ``axi_clk`` 59 MHz
+shift   1             1           both 25 MHz
+======= ============= =========== ==================================
+
+Scan is full scan with clock gating. Clock gates are ``sg13g2_slgcp_1`` behind
+``kampar_clock_gate``, with ``scan_en`` as the test enable. In ``test_mode`` the
+macros are disabled. A chain never mixes ``clk`` and ``axi_clk`` flops and
+holds at most 1,000 flops. The partition's chains reach top-level scan ports
+directly, with no top-level logic in between.
+
+======== ============= =========== =====================================
+Chains   Level         Clock       Flops (estimate)
+======== ============= =========== =====================================
+0 to 15  engine i / 4  ``clk``     about 3,100 per engine, 775 per chain
+16 to 18 top           ``clk``     about 2,500, 840 per chain
+19       top           ``axi_clk`` about 150
+======== ============= =========== =====================================
+
+This gives 20 scan ports at the top and four at each partition. The chain
+counts, and so the widths of ``scan_in`` and ``scan_out``, are fixed in the RTL
+after the first synthesis, together with ``FifoDepth``.
+
+Memories
+--------
+
+=================================== ======================= ================= ============== =======================
+Macro                               Count                   Size (um)         Use            Wrapper
+=================================== ======================= ================= ============== =======================
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` 8                       784.48 x 191.34   tile buffer    ``kampar_sram_512x64``
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` 2 per engine, 8 in all  702.83 x 136.97   envelope stack ``kampar_sram_256x32``
+=================================== ======================= ================= ============== =======================
+
+The wrappers tie the bit masks to all ones and ``A_DLY`` (and ``B_DLY``) to 1
+as the datasheet requires, and tie off every BIST pin. Timing uses the kit's
+slow and fast Liberty models of both macros.
+
+The macros' input hold is up to 1.4 ns at the slow corner and 0.6 ns at the
+fast one, on about 1,300 functional input pins. It is met with delay cells,
+about one per pin, so about 610 at the top and 170 in each partition
+(estimate).
+
+The memory release in use withdraws ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. The
+flow reads the kit through a set-up script that builds a run-time copy of it
+without that macro, and the flow fails if any step, netlist or library asks for
+it.
+
+Floorplan
+---------
+
+Signals route on Metal1 to Metal5. Metal2 and Metal4 are vertical at 0.48 um
+pitch, and Metal1, Metal3 and Metal5 horizontal at 0.42 um. Every macro blocks
+Metal1 to Metal4.
+
+Partition
+~~~~~~~~~
+
+The partition's standard-cell area at depth 16 is estimated at 320,000 um2,
+from about 3,100 scan flops at 64 um2 and about 11,000 other cells at 11 um2.
+Utilization is 56%, counted as cells plus macros over the core.
+
+======================================== =====================
+Item                                     Area or size
+======================================== =====================
+standard cells (estimate)                320,000 um2
+two stack macros                         192,500 um2
+core at 56%                              915,000 um2
+outline at 2:1                           about 1,355 x 677 um
+======================================== =====================
+
+The final outline follows the first placement. It is set from the placed cell
+area once ``FifoDepth`` is fixed, at the same 56%.
+
+The tile-buffer port runs along one long edge, south in the partition's own
+frame, and carries every signal pin. The two stack macros sit along the
+opposite edge. They do not fit side by side (2 x 703 um), so they are stacked
+face to face around a pin channel that opens toward the engine core. The FIFOs
+sit along the port edge and the build loop between the FIFOs and the stack.
+
+Top
+~~~
+
+The top is a 3:2 rectangle set by four 784-um buffer macros in a row with the
+spine between them, and by the engine rows with their strips.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Direction
+     - Contents
+     - Size (um)
+   * - west to east, macros
+     - 4 x 784.48 + 240 spine
+     - 3,378
+   * - west to east, engines
+     - 330 strip + 2 x 1,355 + 30 gap + 330 strip
+     - 3,400
+   * - north to south
+     - 2 x 677 engines + 2 x 260 channels + 2 x 191.34 macro rows
+     - 2,257
+   * - outline
+     - the larger width and the height, with edge margins of about 20 um
+     - about 3,440 x 2,295
+
+========================= ==========================================================
+Region                    Contents
+========================= ==========================================================
+north row                 engines 0 (west) and 1 (east), R0, port edges facing
+                          south, 30 um apart
+north channel, 260 um     bank 0 and 1 read-data registers, request, skid and write
+                          registers of engines 0 and 1, ingest write path
+macro rows                north row banks 0 and 1 (even, odd, even, odd), MX, pins
+                          facing north. South row banks 2 and 3, R0, pins facing
+                          south. The rows stand back to back
+spine, 240 um             splits both macro rows in the middle, joins the channels,
+                          holds the arbiter core, the sequencer and the clock root
+south channel, 260 um     the same for banks 2 and 3 and engines 2 and 3
+south row                 engines 2 (west) and 3 (east), MX, port edges facing north
+north strips, 330 um      AXI4-Lite registers (north-east) and BIST port registers
+                          (north-west), under their north-edge pins
+channel ends              ingest at the west end of the north channel by the
+                          edge-stream pins, output packer at the east end of the
+                          south channel by the distance-stream pins
+========================= ==========================================================
+
+The south strips have no assigned logic. The edge-stream pins are placed on
+the west edge, the distance-stream pins on the east edge, and the clocks,
+resets, AXI4-Lite, BIST and scan pins on the north edge. A 260-um channel gives about 1,240 east-west
+tracks on Metal3 and Metal5. Its height is an estimate and is judged, with the
+spine, at the first global route of the top.
+
+Spine crossing
+~~~~~~~~~~~~~~
+
+Metal5 runs east-west, so nothing crosses a macro row vertically and all
+north-south traffic uses the spine on Metal2 and Metal4. At 0.48 um pitch the
+240-um spine has 500 tracks on each, 1,000 in all. Each engine's buses run
+straight from its port edge into its own channel, and the buses that cross are
+multiplexed by phase.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing the spine
+     - Made of
+     - Signals
+   * - southbound write bus (LOAD words for banks 2 and 3, column-pass lanes of
+       engines 0 and 1, BIST writes)
+     - 2 x 64 data, 9 address, 4 macro enables
+     - 141
+   * - southbound read broadcast from banks 0 and 1 (column pass, DRAIN)
+     - 64 data, valid
+     - 65
+   * - northbound read broadcast from banks 2 and 3 (column pass, BIST
+       read-back)
+     - 64 data, valid
+     - 65
+   * - northbound column-pass lanes of engines 2 and 3
+     - 2 x 16 data, 2 valid
+     - 34
+   * - arbiter and sequencer control, BIST control for engines 2 and 3, scan
+     -
+     - about 100 (estimate)
+   * - total
+     - of 1,000 tracks
+     - about 405, 40%
+
+Power
+-----
+
+The static IR drop is limited to 3% per rail. The drops of the partition grid
+and the top grid add, so each level gets 1.5%.
+
+A partition's grid uses Metal5 and TopMetal1, with Metal5 straps across the
+stack macros' Metal4 supply pins, and its supply pins on TopMetal1. The top uses
+TopMetal1 and TopMetal2, with a Metal5 grid over the buffer macros, and joins the
+partitions from TopMetal2. The top is fed at the ends of its TopMetal2 straps on
+the die edge, where the chip grid joins it.
+
+Sizes
+-----
+
+========================= ============== ===========
+Level                     Placed cells   Macros
+========================= ============== ===========
+``kampar_engine``         about 14,000   2
+``kampar_edt`` own logic  about 12,000   8
+total, four engines       about 68,000   16
+========================= ============== ===========
+
+All cell counts are estimates until the first synthesis. The locked cell
+ceilings are twice each estimate.
+
+Port timing
+-----------
+
+Top ports in functional mode, with a ``sg13g2_buf_2`` driver and a 10 fF load
+at every port:
+
+======================= ============ ============= ==============
+Ports                   Clock        Input delay   Output delay
+======================= ============ ============= ==============
+edge stream             ``clk``      3.4 ns        3.4 ns
+distance stream         ``clk``      3.8 ns        3.8 ns
+AXI4-Lite               ``axi_clk``  8.5 ns        8.5 ns
+other functional ports  ``clk``      half period   half period
+======================= ============ ============= ==============
+
+In shift mode every port has a quarter of the period.
+
+Every partition port is driven by a flop and captured by a flop on both sides,
+so a path across the boundary is clock to output and wire on one side and wire
+and setup on the other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Partition side
+     - Top side
+   * - ``rd_req_*``, ``wr_*`` except ``wr_ready``
+     - out
+     - flop at the pin
+     - request or write register in the channel
+   * - ``rd_data_valid``, ``rd_data``
+     - in
+     - wire to the read FIFO
+     - read-data register, bank mux, broadcast wire
+   * - ``rd_req_ready``, ``wr_ready``, ``seq_start``, ``seq_pass``, ``bist_*``
+       inputs
+     - in
+     - flop at the pin
+     - flop in the channel
+   * - ``seq_done``, ``bist_dout_valid``, ``bist_dout``
+     - out
+     - flop at the pin
+     - flop in the channel or spine
+   * - budgets in ns
+     -
+     - derived in the constraints
+     - derived in the constraints
+
+Sign-off
+--------
+
+Each level has its own sign-off configuration and locked limits. The partition
+is signed off whole first, then the top with the partition as a hardened block.
+Two figures are measured in the top's testbench. The workload run, on the
+pop-maximizing window, measures the window time against 28,000 cycles, and a
+directed test reports the read latency at every engine port against four
+cycles, in both passes, together with the worst-case window time.
+
+Hand-off views
+--------------
+
+============ ==================================================================
+View         Contents
+============ ==================================================================
+GDS          ``kampar_edt`` with the four partitions merged
+LEF          abstracts of ``kampar_engine`` and of ``kampar_edt``
+Liberty      timing models of ``kampar_engine`` and ``kampar_edt``, slow and
+             fast corners
+netlist      scan-inserted netlists of both levels
+SPEF         extracted parasitics of both levels
+SDC          constraints of both levels, one set per mode
+============ ==================================================================
+
+Rebank note
+-----------
+
+The memory release in use withdraws ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, on
+which the four banks of the first architecture were built. Each bank is now two
+``RM_IHPSG13_1P_512x64_c2_bm_bist``, eight macros in all. They hold the window
+exactly (8 x 512 x 64 bits = 128 x 128 x 16 bits) and keep the 64-bit word of
+four pixels, so the banking by row modulo four, the engines and their ports are
+unchanged. Two macros per bank also let a bank take two accesses in one cycle
+on different parities. LOAD uses this to write a whole beat in one cycle, and
+the column pass to read one group while writing back the previous one.
+
+The even macro of bank ``y % 4`` holds even words, the odd macro odd words, at
+address ``{y / 4, w / 2}``. Reads and write-backs can still meet at column-pass
+group boundaries and in the row pass, and the arbiter serves the write first.
+
+The rebank adds a parity mux to every bank's read data, and the eight macros
+spread over two rows of four, so the read-data wires are longer. Both fit inside
+the fixed four-cycle round trip because every macro has its own read-data
+register at its pins. The mux and the long wire to the engines get the whole
+fourth cycle, and the macro's 6.4 to 6.7 ns clock to output is left alone in
+the third. The cost
+is 512 read-data flops instead of 256. The arbitration still drives the macro
+pins directly from the request register, so the read latency stays four cycles.
+Macro area grows from 1.06 to 1.20 mm2.
+
+Eight 64-bit read and write buses now meet the macro rows, which block Metal1 to
+Metal4. Only the spine lets them cross north to south. It is 240 um wide, and
+the crossing buses are multiplexed by phase (one southbound write bus, one read
+broadcast each way), so about 405 signals cross on 40% of its Metal2 and Metal4
+tracks. BIST uses the functional pins, so it adds no nets to the macros. The
+spine's congestion is judged at the first global route of the top.
