@@ -1,0 +1,168 @@
+module kampar_bist_port
+  import kampar_pkg::*;
+(
+  input  logic                                 clk,
+  input  logic                                 rst_n,
+  input  logic                                 scan_en,
+
+  // macro bist port
+  input  logic                                 bist_en,
+  output logic                                 bist_ready,
+  input  logic                                 bist_valid,
+  input  logic [4:0]                           bist_sel,
+  input  logic [BufferAddrBits-1:0]            bist_addr,
+  input  logic                                 bist_wen,
+  input  logic [WordBits-1:0]                  bist_din,
+  output logic                                 bist_dout_valid,
+  output logic [WordBits-1:0]                  bist_dout,
+
+  // ownership
+  input  logic                                 window_idle,
+  input  logic                                 axi_alive,
+  output logic                                 bist_request,
+
+  // buffer macros through the arbiter
+  output logic                                 buffer_valid,
+  output logic [2:0]                           buffer_macro,
+  output logic [BufferAddrBits-1:0]            buffer_addr,
+  output logic                                 buffer_write,
+  output logic [WordBits-1:0]                  buffer_data,
+  input  logic                                 buffer_read_valid,
+  input  logic [WordBits-1:0]                  buffer_read_data,
+
+  // stack macros through the engines
+  output logic                                 engine_bist_en,
+  output logic [Banks-1:0]                     engine_bist_valid,
+  output logic [1:0]                           engine_bist_sel,
+  output logic [StackAddrBits-1:0]             engine_bist_addr,
+  output logic                                 engine_bist_wen,
+  output logic [StackBits-1:0]                 engine_bist_din,
+  input  logic [Banks-1:0]                     engine_bist_dout_valid,
+  input  logic [Banks-1:0][StackBits-1:0]      engine_bist_dout
+);
+
+  localparam int Stages = BistReadLatency - 1;
+
+  logic accept;
+  logic ready_next;
+  logic request_clk;
+  logic [4:0] request_sel;
+  logic [Stages-1:0] access_stage;
+  logic [Stages-1:0] read_stage;
+  logic [Stages-1:0] buffer_stage;
+  logic [Stages-1:0] engine_stage;
+  logic [Stages-1:0][1:0] engine_index;
+  logic [WordBits-1:0] buffer_word;
+  logic buffer_word_clk;
+
+  // ownership between windows
+  assign ready_next = bist_request && window_idle && axi_alive;
+  assign accept = bist_valid && bist_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_request <= 1'b0;
+      bist_ready <= 1'b0;
+      engine_bist_en <= 1'b0;
+    end else begin
+      bist_request <= bist_en;
+      bist_ready <= ready_next;
+      engine_bist_en <= ready_next || bist_ready || (|access_stage);
+    end
+  end
+
+  // request register, shared by the arbiter and the four engines
+  kampar_clock_gate u_request_gate (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(request_clk)
+  );
+
+  always_ff @(posedge request_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_sel <= '0;
+      buffer_addr <= '0;
+      buffer_write <= 1'b0;
+      buffer_data <= '0;
+    end else begin
+      request_sel <= bist_sel;
+      buffer_addr <= bist_addr;
+      buffer_write <= bist_wen;
+      buffer_data <= bist_din;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      buffer_valid <= 1'b0;
+      engine_bist_valid <= '0;
+    end else begin
+      buffer_valid <= accept && (bist_sel[4:3] == 2'b00);
+      for (int engine = 0; engine < Banks; engine++) begin
+        engine_bist_valid[engine] <= accept && bist_sel[4] && (bist_sel[3:2] == 2'(engine));
+      end
+    end
+  end
+
+  assign buffer_macro = request_sel[2:0];
+  assign engine_bist_sel = request_sel[1:0];
+  assign engine_bist_addr = buffer_addr[StackAddrBits-1:0];
+  assign engine_bist_wen = buffer_write;
+  assign engine_bist_din = buffer_data[StackBits-1:0];
+
+  // read return, accepted at t and sampled at t + 5
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_stage <= '0;
+      read_stage <= '0;
+      buffer_stage <= '0;
+      engine_stage <= '0;
+      engine_index <= '0;
+    end else begin
+      access_stage <= {access_stage[Stages-2:0], accept};
+      read_stage <= {read_stage[Stages-2:0], accept && !bist_wen};
+      buffer_stage <= {buffer_stage[Stages-2:0], bist_sel[4:3] == 2'b00};
+      engine_stage <= {engine_stage[Stages-2:0], bist_sel[4]};
+      engine_index <= {engine_index[Stages-2:0], bist_sel[3:2]};
+    end
+  end
+
+  // buffer word: macro at t + 1, read-data register at t + 2, here at t + 3
+  kampar_clock_gate u_buffer_word_gate (
+    .clk(clk),
+    .enable(buffer_read_valid),
+    .test_enable(scan_en),
+    .gated_clk(buffer_word_clk)
+  );
+
+  always_ff @(posedge buffer_word_clk) begin
+    buffer_word <= buffer_read_data;
+  end
+
+  // stack word: engine samples at t + 1 and returns at t + 4
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_dout_valid <= 1'b0;
+      bist_dout <= '0;
+    end else begin
+      bist_dout_valid <= read_stage[Stages-1];
+      if (read_stage[Stages-1]) begin
+        if (buffer_stage[Stages-1]) begin
+          bist_dout <= buffer_word;
+        end else if (engine_stage[Stages-1]) begin
+          bist_dout <= {{(WordBits-StackBits){1'b0}}, engine_bist_dout[engine_index[Stages-1]]};
+        end else begin
+          bist_dout <= '0;
+        end
+      end
+    end
+  end
+
+  buffer_returns: assert property (@(posedge clk) disable iff (!rst_n)
+    buffer_read_valid == (read_stage[2] && buffer_stage[2]));
+
+  engine_returns: assert property (@(posedge clk) disable iff (!rst_n)
+    !(read_stage[Stages-1] && engine_stage[Stages-1]) || engine_bist_dout_valid[engine_index[Stages-1]]);
+
+endmodule
