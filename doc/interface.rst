@@ -23,7 +23,7 @@ Name                         Value   Meaning
 ``WindowSize``               128     pixels per row and rows per window
 ``EdgeBeats``                2048    edge-stream beats per window
 ``DistBeats``                4096    distance-stream beats per window
-``FifoDepth``                16      engine read and write-back FIFO words
+``FifoDepth``                8       engine read and write-back FIFO words
 ``BistReadLatency``          5       edges from BIST read acceptance to data
 ``ResetCycles``              4       minimum reset length, cycles of own clock
 ``ClockSkewMax``             0.25 ns largest skew, either sign, clk to axi_clk
@@ -153,7 +153,7 @@ write may come in either order or together. Every response is OKAY. Reads of
 unmapped addresses return 0, and writes to them or to read-only registers are
 ignored. A write changes only the bytes whose strobe is set. When a read and a
 write are both pending in the same cycle the write is done first, and the read
-returns the value after it.
+returns the value after it. Bits that the table below does not name read 0.
 
 ======= ================ ==== ============ ==========================================
 Offset  Name             Type Reset        Contents
@@ -179,7 +179,8 @@ while the core domain is in reset, and the other ``STATUS`` bits then read 0.
 
 At the end of every window (the edge that accepts its last distance beat) the
 core sends one event that sets ``WINDOW_CYCLES``, increments ``WINDOW_COUNT``
-and sets the error bits that the window raised. An event and a write of 1 to
+and sets the error bits that the window raised, all within eight ``clk``
+cycles. An event and a write of 1 to
 the same ``ERROR`` bit in the same cycle leave the bit set. An event that falls
 while the AXI domain is in reset is not recorded, and so may be the event of a
 window that ends within two ``clk`` cycles before the core domain enters
@@ -197,7 +198,7 @@ cycles of ``bist_en`` falling or of either domain entering reset (the
 synchronizer adds two cycles of that domain's clock after the pin). An access is accepted
 at an edge where ``bist_valid`` and ``bist_ready`` are both high, and at most
 one is accepted a cycle. Accesses presented while ``bist_ready`` is low are
-ignored.
+ignored and may be withdrawn.
 
 =============== ====================================================================
 ``bist_sel``    Macro port
@@ -230,8 +231,12 @@ asynchronous clear, and the second drives every reset of that domain, so that
 reset assertion and release both reach every flip-flop of the domain on one
 clock edge. The minimum length of each reset is ``ResetCycles`` cycles of its
 own clock (4 ``clk`` cycles for ``rst_n``, 4 ``axi_clk`` cycles for
-``axi_rst_n``), with both clocks running. The block leaves reset two cycles of
-its own clock after the pin is released.
+``axi_rst_n``), with both clocks running. A pin first sampled low at edge t of
+its clock puts the domain into reset just after edge t + 1, so outputs show
+their reset values when sampled at edge t + 2. Release follows the same count:
+a pin first sampled high at edge r releases the domain just after edge r + 1,
+and a ready driven by a flip-flop can be sampled high at edge r + 2 at the
+earliest.
 
 ============================ ==================================================
 Event                        Outcome
@@ -244,8 +249,9 @@ Event                        Outcome
                              continue. No command or event results.
 ``axi_rst_n`` alone          AXI registers return to their reset values, the
                              AXI channels accept nothing, and a transfer in
-                             progress is lost. The window in progress completes
-                             and its event is not recorded. ``bist_ready``
+                             progress is lost. The window in progress completes,
+                             and its event is recorded only if it falls after
+                             the AXI domain has left reset. ``bist_ready``
                              falls. No command or event results.
 both                         Every state above returns to reset.
 first cycle after a reset    Every port accepts a transfer at the first edge at

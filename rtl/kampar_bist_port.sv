@@ -56,12 +56,14 @@ module kampar_bist_port
   logic buffer_word_clk;
 
   // ownership between windows
-  assign ready_next = bist_request && window_idle && axi_alive;
+  assign ready_next = bist_request && bist_en && window_idle && axi_alive;
   assign accept = bist_valid && bist_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      bist_request <= 1'b0;
+      // held as requested until bist_en is first sampled, so that no window
+      // starts in the first cycle after a reset with bist_en high
+      bist_request <= 1'b1;
       bist_ready <= 1'b0;
       engine_bist_en <= 1'b0;
     end else begin

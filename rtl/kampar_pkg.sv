@@ -18,7 +18,7 @@ package kampar_pkg;
   localparam int StackBits = 32;
 
   // sizing, fixed after first synthesis
-  localparam int FifoDepth = 16;
+  localparam int FifoDepth = 8;
   localparam int SkidEntries = 3;
 
   // scan chains

@@ -1,0 +1,20 @@
+// Behavioral stand-in for the kit's latch-based clock gate. The kit model
+// drives its latch through $setuphold delayed nets, which Verilator leaves
+// undriven.
+module sg13g2_slgcp_1 (
+  output logic GCLK,
+  input  logic GATE,
+  input  logic CLK,
+  input  logic SCE
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK)
+      enable_latched = GATE | SCE;
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
