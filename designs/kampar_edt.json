@@ -69,7 +69,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=scan_mode"
     ]
   },
   "spec": "doc/plan.rst",
@@ -83,8 +84,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/kampar_edt.func.sdc",
-      "constraints/kampar_edt.shift.sdc"
+      "constraints/kampar_edt.func.sdc"
     ]
   },
   "goal": {

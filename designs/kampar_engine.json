@@ -57,7 +57,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=scan_mode"
     ],
     "instance": "dut.u_engine0"
   },
@@ -70,8 +71,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/kampar_engine.func.sdc",
-      "constraints/kampar_engine.shift.sdc"
+      "constraints/kampar_engine.func.sdc"
     ]
   },
   "goal": {

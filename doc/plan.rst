@@ -710,10 +710,25 @@ and setup on the other.
      - out
      - flop at the pin
      - flop in the channel or spine
-   * - budgets in ns
-     -
-     - derived in the constraints
-     - derived in the constraints
+
+The budgets below are the port delays of the partition's constraints, so each
+is the top's share of the 8.47 ns cycle: about 0.5 ns of clock to output, the
+top's own logic, and about 1 ns per mm of buffered wire, with margin. The
+partition gets the rest, less uncertainty. Minimum delays are 0, and every port
+takes a quarter of the period in shift.
+
+====================================== ===== ======================================= ==========
+Ports                                  Dir   Top side, estimated                     Budget
+====================================== ===== ======================================= ==========
+``rd_data_valid``, ``rd_data``         in    read-data register, 8:1 bank mux        5.0 ns
+                                             (1 ns), up to 1.7 mm of broadcast
+``rd_req_ready``, ``wr_ready``         in    skid-queue flops in the channel         2.5 ns
+``rd_req_*``, ``wr_*``                 out   request or write register, about        2.0 ns
+                                             0.5 mm of wire
+``seq_*``                              both  sequencer in the spine, up to 1.5 mm    3.5 ns
+``rst_n``, ``engine_id``               in    reset from the spine                    3.5 ns
+``bist_*``, ``test_mode``, ``scan_*``  both  BIST port registers, up to 2.5 mm       4.0 ns
+====================================== ===== ======================================= ==========
 
 Sign-off
 --------

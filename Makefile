@@ -1,0 +1,86 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eu -o pipefail -c
+
+STAGE := flow/common/stage.sh
+OPENROAD := env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 8 -exit
+YOSYS := yosys
+
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_VIEWS := $(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*/RM_IHPSG13_2P_256x32_c2_bm_bist*)
+KIT_STAMP := build/kit/logs/setup.log.sha256
+
+RTL_PKG := rtl/kampar_pkg.sv
+ENGINE_RTL = $(RTL_PKG) $(sort $(wildcard rtl/kampar_engine*.sv)) rtl/kampar_sram_256x32.sv rtl/kampar_clock_gate.sv
+TOP_RTL = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
+SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/abc_delay.script flow/synth/abc.constr flow/kit/guard.tcl
+FLOW_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/kit/guard.tcl
+
+ENGINE := build/kampar_engine
+ENGINE_SDC := constraints/kampar_engine.func.sdc
+TOP_SYNTH := build/kampar_edt/synth
+
+.PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
+        early-engine early-top ci clean-engine
+
+# kit
+
+kit:
+	@$(STAGE) kit build/kit/logs/setup.log --out build/kit/lef/sg13g2_tech.lef \
+	  flow/kit/setup.sh $(PLATFORM) $(SRAM_VIEWS) -- flow/kit/setup.sh build/kit
+
+test-kit: kit
+	tests/kit/run.sh
+
+# synthesis
+
+synth-engine: kit
+	@$(STAGE) synth-engine $(ENGINE)/logs/1_synth.log --out $(ENGINE)/1_synth.v \
+	  $(KIT_STAMP) $(SYNTH_SCRIPTS) $(ENGINE_RTL) -- \
+	  env SYNTH_TOP=kampar_engine SYNTH_FILES="$(ENGINE_RTL)" SYNTH_NETLIST=$(ENGINE)/1_synth.v \
+	  SYNTH_REPORTS=$(ENGINE)/reports $(YOSYS) -c flow/synth/synth.tcl
+
+synth-top: kit
+	@$(STAGE) synth-top $(TOP_SYNTH)/logs/1_synth.log --out $(TOP_SYNTH)/1_synth.v \
+	  $(KIT_STAMP) $(SYNTH_SCRIPTS) $(TOP_RTL) -- \
+	  env SYNTH_TOP=kampar_edt SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kampar_engine \
+	  SYNTH_NETLIST=$(TOP_SYNTH)/1_synth.v SYNTH_REPORTS=$(TOP_SYNTH)/reports $(YOSYS) -c flow/synth/synth.tcl
+
+# partition through placement
+
+floorplan-engine: synth-engine
+	@$(STAGE) floorplan-engine $(ENGINE)/logs/2_floorplan.log --out $(ENGINE)/2_floorplan.odb \
+	  $(KIT_STAMP) $(FLOW_COMMON) flow/engine/floorplan.tcl $(ENGINE_SDC) $(ENGINE)/1_synth.v -- \
+	  $(OPENROAD) flow/engine/floorplan.tcl
+
+pdn-engine: floorplan-engine
+	@$(STAGE) pdn-engine $(ENGINE)/logs/3_pdn.log --out $(ENGINE)/3_pdn.odb \
+	  $(FLOW_COMMON) flow/engine/pdn.tcl $(ENGINE)/2_floorplan.odb -- \
+	  $(OPENROAD) flow/engine/pdn.tcl
+
+gpl-engine: pdn-engine
+	@$(STAGE) gpl-engine $(ENGINE)/logs/4_gpl.log --out $(ENGINE)/4_gpl.odb \
+	  $(FLOW_COMMON) flow/engine/gpl.tcl $(ENGINE_SDC) $(ENGINE)/3_pdn.odb -- \
+	  $(OPENROAD) flow/engine/gpl.tcl
+
+place-engine: gpl-engine
+	@$(STAGE) place-engine $(ENGINE)/logs/5_place.log --out $(ENGINE)/5_place.odb \
+	  $(FLOW_COMMON) flow/engine/place.tcl $(ENGINE_SDC) $(ENGINE)/4_gpl.odb -- \
+	  $(OPENROAD) flow/engine/place.tcl
+
+# constraints against the specification's limits, before routing
+
+early-engine: gpl-engine
+	signoff run signoff/kampar_engine.toml --early $(ENGINE)/4_gpl.odb --out $(ENGINE)/early
+
+early-top: synth-top
+	signoff run signoff/kampar_edt.toml --early $(TOP_SYNTH)/1_synth.v --out $(TOP_SYNTH)/early
+
+ci: test-kit gpl-engine check-targets-engine early-engine early-top
+	signoff run signoff/kampar_engine.toml --only lock,design,bench
+	signoff run signoff/kampar_edt.toml --only lock,design,bench
+
+clean-engine:
+	rm -rf $(ENGINE)
+
+-include flow/top/top.mk
+-include flow/check/targets.mk

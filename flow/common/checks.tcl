@@ -1,0 +1,109 @@
+# stops on any timer warning while reading, such as a name that matches nothing
+proc flow_read_sdc {sdc} {
+  utl::teeStringBegin
+  set status [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$status} {
+    error "sdc: $sdc: $message"
+  }
+  set problems [regexp -all -inline -line {^.*\[(WARNING|ERROR) STA-[0-9]+\].*$} $log]
+  if {[llength $problems] > 0} {
+    error "sdc: $sdc: [lindex $problems 0]"
+  }
+}
+
+# the functional sdc holds test_mode and scan_en low. the flow frees them,
+# so that scan shift paths are timed with the functional ones and get hold
+# repair, and takes wire parasitics from the kit.
+proc flow_timing {sdc} {
+  flow_read_sdc $sdc
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  source build/kit/setRC.tcl
+}
+
+# unconstrained endpoints, missing port delays, loops and clock problems
+proc flow_check_constrained {report} {
+  check_setup -verbose > $report
+  set channel [open $report r]
+  set text [string trim [read $channel]]
+  close $channel
+  if {$text ne ""} {
+    puts $text
+    error "timing: check_setup is not clean, see $report"
+  }
+}
+
+# macros fixed, inside the core, on the manufacturing grid, apart from each other
+proc flow_check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  set problems {}
+  foreach macro $macros {
+    set name [$macro getName]
+    set box [$macro getBBox]
+    if {![$macro isFixed]} {
+      lappend problems "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend problems "$name lies outside the core"
+    }
+    lassign [$macro getOrigin] x y
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend problems "$name is off the manufacturing grid"
+    }
+    foreach other $macros {
+      if {$other eq $macro || [$other getName] < $name} {
+        continue
+      }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend problems "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $problems] > 0} {
+    error "macros: [join $problems {; }]"
+  }
+  puts "macros: [llength $macros] placed legally"
+}
+
+# every supply pin of every instance on a supply net of its kind
+proc flow_check_supply {} {
+  set problems 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set kind [[$iterm getMTerm] getSigType]
+      if {$kind ne "POWER" && $kind ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $kind} {
+        if {$problems < 20} {
+          puts "supply: [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+        }
+        incr problems
+      }
+    }
+  }
+  if {$problems > 0} {
+    error "supply: $problems supply pins unconnected"
+  }
+}
+
+# the supply nets reach every instance through the grid
+proc flow_check_grid {nets} {
+  foreach net $nets {
+    if {[catch {check_power_grid -net $net} message]} {
+      error "supply: grid check of $net failed: $message"
+    }
+  }
+}
