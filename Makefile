@@ -20,7 +20,7 @@ ENGINE_SDC := constraints/kampar_engine.func.sdc
 TOP_SYNTH := build/kampar_edt/synth
 
 .PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
-        early-engine early-top ci clean-engine
+        early-engine early-top ci clean-engine test-model test-latency function-engine function-top
 
 # kit
 
@@ -75,9 +75,22 @@ early-engine: gpl-engine
 early-top: synth-top
 	signoff run signoff/kampar_edt.toml --early $(TOP_SYNTH)/1_synth.v --out $(TOP_SYNTH)/early
 
-ci: test-kit gpl-engine check-targets-engine early-engine early-top
-	signoff run signoff/kampar_engine.toml --only lock,design,bench
-	signoff run signoff/kampar_edt.toml --only lock,design,bench
+# continuous integration: the README's test command
+
+test-model:
+	python3 tests/model/test_model.py
+
+test-latency:
+	tests/latency/run.sh
+
+function-engine:
+	signoff run signoff/kampar_engine.toml --only lock,design,bench --out build/signoff/kampar_engine.function
+
+function-top:
+	signoff run signoff/kampar_edt.toml --only lock,design,bench,mutants --out build/signoff/kampar_edt.function
+
+ci: test-model test-kit test-latency function-engine function-top gpl-engine check-targets-engine \
+    early-engine early-top
 
 clean-engine:
 	rm -rf $(ENGINE)

@@ -874,9 +874,9 @@ module kampar_edt_tb;
         if (!axi_active && (aw_fire || w_fire || ar_fire))
           fail("AXI channel accepted a transfer while the AXI domain is in reset");
       end else begin
-        if (b_hold && !(s_axi_bvalid && s_axi_bresp == b_hold_resp))
+        if (b_hold && axi_active && !(s_axi_bvalid && s_axi_bresp == b_hold_resp))
           fail("write response dropped or changed before bready");
-        if (r_hold && !(s_axi_rvalid && s_axi_rdata == r_hold_data && s_axi_rresp == r_hold_resp))
+        if (r_hold && axi_active && !(s_axi_rvalid && s_axi_rdata == r_hold_data && s_axi_rresp == r_hold_resp))
           fail("read response dropped or changed before rready");
         if (s_axi_bvalid && !axi_write_open)
           fail("write response with no write outstanding");
@@ -1376,10 +1376,31 @@ module kampar_edt_tb;
     axi_ready_permille = random_below(2) == 0 ? 1000 : 400;
   endtask
 
+  // BIST inputs toggle at random while bist_en is low, and must be ignored
+  bit bist_noise;
+
+  task automatic bist_noise_loop();
+    while (bist_noise) begin
+      clk_drive_point();
+      if (bist_noise) begin
+        bist_valid = random_word()[0];
+        bist_sel = 5'(random_word());
+        bist_addr = 9'(random_word());
+        bist_wen = random_word()[0];
+        bist_din = random_beat();
+      end
+    end
+    bist_valid = 1'b0;
+  endtask
+
   task automatic test_random();
     int windows;
     step = "random";
     windows = 4;
+    bist_noise = 1'b1;
+    fork
+      bist_noise_loop();
+    join_none
     for (int index = 0; index < windows; index++) begin
       randomize_streams();
       queue_random_window(int'((seed * 4 + index) % 6));
@@ -1389,7 +1410,31 @@ module kampar_edt_tb;
       end
     end
     wait_drained(windows);
+    bist_noise = 1'b0;
     check_window_event(windows, window_cycles_log[windows - 1], 2'b00);
+  endtask
+
+  task automatic test_scan_mode();
+    logic [31:0] value;
+    step = "test mode";
+    test_mode = 1'b1;
+    wait_cycles(4);
+    expect_register(RegId, 32'hffffffff, IdValue, "ID in test mode");
+    axi_write(RegCtrl, 32'h0);
+    expect_register(RegCtrl, 32'h1, 32'h0, "CTRL written in test mode");
+
+    // the pin reaches the flops without the synchronizer's two cycles
+    axi_rst_n = 1'b0;
+    clk_drive_point();
+    if (s_axi_arready !== 1'b0 || s_axi_awready !== 1'b0)
+      fail("AXI ready high one cycle after axi_rst_n fell in test mode");
+    clk_drive_point();
+    axi_rst_n = 1'b1;
+    wait_cycles(4);
+    expect_register(RegCtrl, 32'h1, 32'h1, "CTRL reset through the bypass");
+    test_mode = 1'b0;
+    wait_cycles(4);
+    expect_register(RegId, 32'hffffffff, IdValue, "ID after test mode");
   endtask
 
   task automatic test_cases();
@@ -1668,6 +1713,10 @@ module kampar_edt_tb;
       bist_op(5'(port < 16 ? port : port ^ 1), address, 1'b0, random_beat());
       reads++;
     end
+
+    // leave a stack write as the last access, so that a window that follows
+    // would show any BIST write reaching the macros
+    bist_op(5'd31, 9'(random_word()), 1'b1, random_beat());
     bist_idle();
     bist_drain_reads();
     if (bist_reads_seen - reads_before != reads)
@@ -1907,6 +1956,17 @@ module kampar_edt_tb;
     wait_drained(windows_queued);
     check_last_event(windows_completed);
 
+    // the engines hold line state between fills, so reset them mid-row
+    step = "core reset in the row pass";
+    for (int index = 0; index < 3; index++) begin
+      if (windows_queued - drain_done < 2)
+        queue_random_window(2 + index);
+      wait_phase_point(PhaseRow);
+      pulse_core_reset(ResetCycles);
+    end
+    wait_drained(windows_queued);
+    check_last_event(windows_completed);
+
     step = "core reset around a BIST access";
     bist_en = 1'b1;
     wait_bist_ready(1'b1, 40);
@@ -2035,6 +2095,26 @@ module kampar_edt_tb;
     wait_cycles(6);
     expect_count_stays(0, 200);
     check_reset_registers();
+
+    step = "AXI write response pending across an AXI reset";
+    axi_ready_permille = 0;
+    fork
+      begin
+        axi_transfer(1'b1, RegCtrl, 32'h0, 4'hf, 0, 1'b0, 12'd0, value, done, 1'b0);
+        if (done)
+          fail("write response taken with s_axi_bready low");
+      end
+      begin
+        wait (s_axi_bvalid === 1'b1);
+        clk_drive_point();
+        pulse_axi_reset(ResetCycles);
+      end
+    join
+    axi_ready_permille = 1000;
+    wait_cycles(6);
+    if (s_axi_bvalid !== 1'b0)
+      fail("s_axi_bvalid still high after an AXI reset");
+    expect_register(RegCtrl, 32'h1, 32'h1, "CTRL after a response lost in reset");
 
     step = "AXI write lost in an AXI reset";
     axi_order_lag = 6;
@@ -2286,6 +2366,7 @@ module kampar_edt_tb;
       "reset_core": test_reset_core();
       "reset_axi": test_reset_axi();
       "reset_both": test_reset_both();
+      "scan_mode": test_scan_mode();
       default: fail({"unknown test ", test_name});
     endcase
     finish_bench();
