@@ -20,7 +20,7 @@ ENGINE_SDC := constraints/kampar_engine.func.sdc
 TOP_SYNTH := build/kampar_edt/synth
 
 .PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
-        early-engine early-top ci clean-engine test-model test-latency function-engine function-top
+        early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures
 
 # kit
 
@@ -75,6 +75,12 @@ early-engine: gpl-engine
 early-top: synth-top
 	signoff run signoff/kampar_edt.toml --early $(TOP_SYNTH)/1_synth.v --out $(TOP_SYNTH)/early
 
+# small copies of the placement pictures for the documents
+pictures:
+	convert build/kampar_edt/reports/layout.png -resize 600x -colors 64 doc/images/kampar_edt_place.png
+	convert build/kampar_edt/reports/congestion.png -resize 600x -colors 64 doc/images/kampar_edt_congestion.png
+	convert $(ENGINE)/reports/5_place.png -resize 600x -colors 64 doc/images/kampar_engine_place.png
+
 # continuous integration: the README's test command
 
 test-model:
@@ -91,6 +97,14 @@ function-top:
 
 ci: test-model test-kit test-latency function-engine function-top gpl-engine check-targets-engine \
     early-engine early-top
+
+# clk to axi_clk paths of the placed top, with the port skew in the uncertainty
+report-interclock: top-place
+	for corner in slow fast; do \
+	  CROSSING_CORNER=$$corner TOP_DIR=build/kampar_edt ENGINE_LIB=$(ENGINE)/kampar_engine_slow.lib \
+	  openroad -no_init -no_splash -threads 2 -exit flow/report/interclock.tcl \
+	  | tee build/kampar_edt/reports/interclock_$$corner.txt; \
+	done
 
 clean-engine:
 	rm -rf $(ENGINE)

@@ -1,0 +1,100 @@
+# Kampar-EDT
+
+Kampar-EDT is the exact Euclidean distance-transform and orientation engine of
+an edge-matching vision processor, on IHP SG13G2 at 118 MHz. It takes a 128 x
+128 edge window on a 64-bit stream and returns, for every pixel, the squared
+distance to the nearest edge pixel (clamped to 1023) and that edge's 6-bit
+orientation. The top `kampar_edt` holds the tile buffer (eight
+`RM_IHPSG13_1P_512x64_c2_bm_bist`), ingest, output packer, pass sequencer, bank
+arbiter, AXI4-Lite registers and a macro BIST port, and places the hardened
+partition `kampar_engine` four times. Each engine builds the lower envelope of
+parabolas along a line with a double-buffered stack in two
+`RM_IHPSG13_2P_256x32_c2_bm_bist`.
+
+![kampar_edt placed](doc/images/kampar_edt_place.png)
+
+The placed top (run 2026-12-22-top-1): engines 0 and 1 in the north row, 2 and
+3 mirrored in the south row, the eight buffer macros back to back in two rows
+split by the 240 um spine.
+
+## Status
+
+The design is **not signed off**. Both levels are placed on their designed
+floorplans at 8.47 ns; clock trees, routing, GDS and the whole `signoff run`
+are still open.
+
+| Target (specification) | Limit | Measured | Run | Commit | State |
+|---|---|---|---|---|---|
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.231 ns at placement (stage target -0.42) | 2026-12-22-engine-3 | `21c6f6c` | open: no tree, no routing |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS -0.055 ns at placement, provisional partition view | 2026-12-22-top-1 | `21c6f6c` | open: no tree, no routing |
+| Hold, fast corner | 0 | not run | | | open |
+| Partition utilization (cells and macros over core) | 56% | 54.7% at placement | 2026-12-22-engine-3 | `21c6f6c` | open: final after routing |
+| Plain channel between partitions | 30 um | 22.56 um | 2026-12-22-top-1 | `21c6f6c` | met in floorplan |
+| Spine at first global route (review R2) | no overflow | 0 overflowing cells | 2026-12-22-top-1 | `21c6f6c` | met |
+| Static IR drop per rail (1.5% per level) | 3% | not run | | | open |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,757 synthesized, 20,011 placed | 2026-12-22-engine-3 | `21c6f6c` | within the ceiling |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized | 2026-12-22-top-1 | `21c6f6c` | within the ceiling |
+| Scan chains | 1,000 flops | partition 4 x 585, top 944, 945, 945, 104 | engine-3, top-1 | `21c6f6c` | met |
+| `signoff run` whole, both levels | SIGNOFF PASS | not run | | | open |
+
+Closed: the specification, the review table (R1 to R12), the reference model,
+the full-size RTL with `FifoDepth` fixed at 8, the self-checking testbench
+(`signoff run --only lock,design,bench,mutants`: bench 14 of 14 runs, mutants
+pass both draws), the directed latency test, constraints of both levels and
+modes (`--early` passes on both), the kit set-up that refuses the withdrawn
+`RM_IHPSG13_1P_1024x64_c2_bm_bist`, and the flow through placement at both
+levels.
+
+Open: clock-tree synthesis, hold repair, routing, antennas, fill and GDS of
+both levels; the partition's abstract and timing views from a routed database
+(the top runs on a provisional abstract written from the placed partition);
+the whole sign-off run, coverage, gate-level simulation, the scan-shift and
+four-state simulations, flat timing and the IR-drop, skew and channel scripts;
+RTL freeze and the outlines as goals. The mutant survivors below still want
+better tests.
+
+| Mutant survivor | Why no top-level run catches it yet |
+|---|---|
+| `kampar_request_queue` write index of engine 0 | write skid entries never fill: writes always win the macro, so only the unit bench in `tests/top` reaches them |
+| `kampar_engine_pack` lane bit of engine 3 in the column pass | the top merges lane `e` from engine `e` only, so the other lanes are not observable |
+| `kampar_engine_build` stack address bit 6 | not yet analysed |
+| `kampar_engine_bist` port B enable held on | extra reads that no output uses |
+| `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
+| `kampar_engine_fill` ready term, fill head reset, build height compare | not yet analysed |
+
+## Layout
+
+| Level | Outline | Picture |
+|---|---|---|
+| `kampar_edt` | 3,439.68 x 2,294.46 um (3:2) | [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
+| `kampar_engine` | 1,368.48 x 684.18 um (2:1) | [placement](doc/images/kampar_engine_place.png) |
+
+The pictures are copied from the flow's reports by `make pictures`.
+
+## Use
+
+Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
+PASS counts), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
+NumPy, and ImageMagick's `convert` for the pictures. The kit is read from
+`$PDK_ROOT` and `$FLOW_HOME`, through a run-time copy in `build/kit`.
+
+The test command, which CI runs through `.ci/run`:
+
+    make ci
+
+It runs the model's test, the kit test, the directed latency test,
+`signoff run --only lock,design,bench` on both levels with mutants on the top,
+the partition's flow through global placement with the floorplan and scan
+target check, and `signoff run --early` on both levels.
+
+Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
+`make report-interclock`, `make pictures`.
+
+## Documents
+
+- `doc/plan.rst`: the specification, with the floorplan and clocking
+- `doc/interface.rst`: ports, protocols and registers
+- `doc/design_review.rst`: the review table
+- `runs/`: the run table and a record of each run that decided something
