@@ -38,8 +38,8 @@ of reset assertion and release, and the bench follows it.
 ========================= ================ ================
 Draw                      Before           After
 ========================= ================ ================
-all modules (bar 26/30)   25               26 or more
-control (bar 14/20)       15               15 or more
+all modules (bar 26/30)   25               26
+control (bar 14/20)       15               16
 ========================= ================ ================
 
 The remaining survivors are listed in the README with their reasons. Not run:
