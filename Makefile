@@ -20,6 +20,7 @@ ENGINE_SDC := constraints/kampar_engine.func.sdc
 TOP_SYNTH := build/kampar_edt/synth
 
 .PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
+        cts-engine grt-engine route-engine finish-engine views-engine \
         early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures
 
 # kit
@@ -67,6 +68,48 @@ place-engine: gpl-engine
 	  $(FLOW_COMMON) flow/engine/place.tcl $(ENGINE_SDC) $(ENGINE)/4_gpl.odb -- \
 	  $(OPENROAD) flow/engine/place.tcl
 
+# partition from the clock tree to its hand-off views
+
+cts-engine: place-engine
+	@$(STAGE) cts-engine $(ENGINE)/logs/5_1_cts.log --out $(ENGINE)/5_1_cts.odb \
+	  $(FLOW_COMMON) flow/engine/cts.tcl $(ENGINE_SDC) $(ENGINE)/5_place.odb -- \
+	  $(OPENROAD) flow/engine/cts.tcl
+
+grt-engine: cts-engine
+	@$(STAGE) grt-engine $(ENGINE)/logs/5_2_grt.log --out $(ENGINE)/5_2_grt.odb \
+	  $(FLOW_COMMON) flow/engine/grt.tcl $(ENGINE_SDC) $(ENGINE)/5_1_cts.odb -- \
+	  $(OPENROAD) flow/engine/grt.tcl
+
+route-engine: grt-engine
+	@$(STAGE) route-engine $(ENGINE)/logs/5_3_route.log --out $(ENGINE)/5_3_route.odb \
+	  $(FLOW_COMMON) flow/engine/route.tcl $(ENGINE)/5_2_grt.odb -- \
+	  $(OPENROAD) flow/engine/route.tcl
+
+STACK_GDS := build/kit/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
+STACK_LEF := build/kit/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+finish-engine: route-engine
+	@$(STAGE) finish-engine $(ENGINE)/logs/6_final.log --out $(ENGINE)/6_final.odb --out $(ENGINE)/6_final.v \
+	  --out $(ENGINE)/6_final.def --out $(ENGINE)/6_final.spef \
+	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb -- \
+	  $(OPENROAD) flow/engine/finish.tcl
+	@$(STAGE) gds-engine $(ENGINE)/logs/6_gds.log --out $(ENGINE)/6_final.gds \
+	  flow/engine/stream.py build/kit/sg13g2.lyt build/kit/sg13g2.map $(ENGINE)/6_final.def $(STACK_GDS) -- \
+	  $(PYTHON_EXE) flow/engine/stream.py kampar_engine $(ENGINE)/6_final.def $(ENGINE)/6_final.gds build/kit/sg13g2.lyt \
+	  $(abspath build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef $(STACK_LEF)) -- \
+	  build/kit/gds/sg13g2_stdcell.gds $(STACK_GDS)
+
+# one openroad session for each corner's timing view
+views-engine: finish-engine
+	@$(STAGE) abstract-engine $(ENGINE)/logs/7_abstract.log --out $(ENGINE)/kampar_engine.lef \
+	  flow/common/kit.tcl flow/engine/abstract.tcl $(ENGINE)/6_final.odb -- \
+	  $(OPENROAD) flow/engine/abstract.tcl
+	@for corner in slow typ fast; do \
+	  $(STAGE) views-engine-$$corner $(ENGINE)/logs/7_views_$$corner.log --out $(ENGINE)/kampar_engine_$$corner.lib \
+	    $(FLOW_COMMON) flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef -- \
+	    env VIEW_CORNER=$$corner $(OPENROAD) flow/engine/views.tcl; \
+	done
+
 # constraints against the specification's limits, before routing
 
 early-engine: gpl-engine
@@ -95,8 +138,8 @@ function-engine:
 function-top:
 	signoff run signoff/kampar_edt.toml --only lock,design,bench,mutants --out build/signoff/kampar_edt.function
 
-ci: test-model test-kit test-latency function-engine function-top gpl-engine check-targets-engine \
-    early-engine early-top
+ci: test-model test-kit test-latency test-xprop function-engine function-top gpl-engine check-targets-engine \
+    early-engine early-top test-scan-engine
 
 # clk to axi_clk paths of the placed top, with the port skew in the uncertainty
 report-interclock: top-place
@@ -111,3 +154,4 @@ clean-engine:
 
 -include flow/top/top.mk
 -include flow/check/targets.mk
+-include tests/sim.mk

@@ -22,12 +22,33 @@ proc flow_timing {sdc} {
 }
 
 # unconstrained endpoints, missing port delays, loops and clock problems
+# The reset pins are asynchronous and bounded by set_max_delay alone, so
+# check_setup lists them and the first stages of their synchronizers. Those
+# lines are accepted, every other line stops the flow.
+set flow_async_inputs {rst_n axi_rst_n}
+
 proc flow_check_constrained {report} {
+  global flow_async_inputs
   check_setup -verbose > $report
   set channel [open $report r]
   set text [string trim [read $channel]]
   close $channel
-  if {$text ne ""} {
+  set problems {}
+  foreach line [split $text "\n"] {
+    set item [string trim $line]
+    if {$item eq "" || [string match "Warning: There are * input ports missing set_input_delay." $item]
+        || [string match "Warning: There are * unconstrained endpoints." $item]} {
+      continue
+    }
+    if {[lsearch -exact $flow_async_inputs $item] >= 0 && [llength [get_ports -quiet $item]] == 1} {
+      continue
+    }
+    if {[string match {u_*_reset_sync.stage1*/D} $item]} {
+      continue
+    }
+    lappend problems $item
+  }
+  if {[llength $problems] > 0} {
     puts $text
     error "timing: check_setup is not clean, see $report"
   }

@@ -1,0 +1,32 @@
+// the top's chains 16 to 19 hold only its own flops
+module kampar_engine (
+  input         clk,
+  input         rst_n,
+  input  [1:0]  engine_id,
+  input         seq_start,
+  input         seq_pass,
+  output        seq_done,
+  output        rd_req_valid,
+  input         rd_req_ready,
+  output [11:0] rd_req_addr,
+  input         rd_data_valid,
+  input  [63:0] rd_data,
+  output        wr_valid,
+  input         wr_ready,
+  output [11:0] wr_addr,
+  output [63:0] wr_data,
+  output [3:0]  wr_lanes,
+  input         bist_en,
+  input         bist_valid,
+  input         bist_wen,
+  input  [1:0]  bist_sel,
+  input  [7:0]  bist_addr,
+  input  [31:0] bist_din,
+  output        bist_dout_valid,
+  output [31:0] bist_dout,
+  input         test_mode,
+  input         scan_en,
+  input  [3:0]  scan_in,
+  output [3:0]  scan_out
+);
+endmodule

@@ -1,0 +1,12 @@
+.PHONY: test-scan-engine test-scan-top test-xprop
+
+# scan shift through every chain, on the placed netlists
+test-scan-engine: place-engine
+	tests/scan/run.sh engine
+
+test-scan-top: top-place
+	tests/scan/run.sh top
+
+# no unknown control output after reset, on the rtl
+test-xprop:
+	tests/xprop/run.sh
