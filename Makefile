@@ -144,7 +144,7 @@ ci: test-model test-kit test-latency test-xprop function-engine function-top gpl
 # clk to axi_clk paths of the placed top, with the port skew in the uncertainty
 report-interclock: top-place
 	for corner in slow fast; do \
-	  CROSSING_CORNER=$$corner TOP_DIR=build/kampar_edt ENGINE_LIB=$(ENGINE)/kampar_engine_slow.lib \
+	  CROSSING_CORNER=$$corner TOP_DIR=build/kampar_edt ENGINE_LIB=$(ENGINE_LIB_SLOW) \
 	  openroad -no_init -no_splash -threads 2 -exit flow/report/interclock.tcl \
 	  | tee build/kampar_edt/reports/interclock_$$corner.txt; \
 	done
