@@ -119,8 +119,8 @@ below is part of the Kampar-EDT plan.
      - The port skew is limited to 0.25 ns of either sign. The constraints add
        it to the setup and hold uncertainty between the clocks, and chip
        integration must check it.
-     - sign-off timing of the paths between the clocks with the added
-       uncertainty
+     - the inter-clock path report of the placed top (setup met, hold 31 ps
+       short before hold repair), then sign-off timing of those paths
    * - R11
      - An asynchronously asserted reset reached the crossing flops at different
        times. A command toggle could be cleared while the reset-state flop still

@@ -28,15 +28,16 @@ are still open.
 | Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
 | Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.231 ns at placement (stage target -0.42) | 2026-12-22-engine-3 | `21c6f6c` | open: no tree, no routing |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS -0.055 ns at placement, provisional partition view | 2026-12-22-top-1 | `21c6f6c` | open: no tree, no routing |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.448 ns at placement, provisional partition view | 2026-12-22-top-1 | `4eca82e` | open: no tree, no routing |
+| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.606 ns slow, hold -0.031 ns fast, before hold repair | 2026-12-22-top-1 | `4eca82e` | open: hold repair at the tree |
 | Hold, fast corner | 0 | not run | | | open |
 | Partition utilization (cells and macros over core) | 56% | 54.7% at placement | 2026-12-22-engine-3 | `21c6f6c` | open: final after routing |
-| Plain channel between partitions | 30 um | 22.56 um | 2026-12-22-top-1 | `21c6f6c` | met in floorplan |
-| Spine at first global route (review R2) | no overflow | 0 overflowing cells | 2026-12-22-top-1 | `21c6f6c` | met |
+| Plain channel between partitions | 30 um | 22.6 um | 2026-12-22-top-1 | `4eca82e` | met in floorplan |
+| Spine at first global route (review R2) | no overflow | 0 overflowing cells, mean use 90.7% | 2026-12-22-top-1 | `4eca82e` | met, thin margin |
 | Static IR drop per rail (1.5% per level) | 3% | not run | | | open |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,757 synthesized, 20,011 placed | 2026-12-22-engine-3 | `21c6f6c` | within the ceiling |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized | 2026-12-22-top-1 | `21c6f6c` | within the ceiling |
-| Scan chains | 1,000 flops | partition 4 x 585, top 944, 945, 945, 104 | engine-3, top-1 | `21c6f6c` | met |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized, 16,775 placed | 2026-12-22-top-1 | `4eca82e` | within the ceiling |
+| Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
 | `signoff run` whole, both levels | SIGNOFF PASS | not run | | | open |
 
 Closed: the specification, the review table (R1 to R12), the reference model,
@@ -45,13 +46,16 @@ the full-size RTL with `FifoDepth` fixed at 8, the self-checking testbench
 pass both draws), the directed latency test, constraints of both levels and
 modes (`--early` passes on both), the kit set-up that refuses the withdrawn
 `RM_IHPSG13_1P_1024x64_c2_bm_bist`, and the flow through placement at both
-levels.
+levels, with the scan-shift simulation through all eight stitched chains and
+the four-state reset simulation.
 
 Open: clock-tree synthesis, hold repair, routing, antennas, fill and GDS of
 both levels; the partition's abstract and timing views from a routed database
-(the top runs on a provisional abstract written from the placed partition);
-the whole sign-off run, coverage, gate-level simulation, the scan-shift and
-four-state simulations, flat timing and the IR-drop, skew and channel scripts;
+(the top runs on provisional views written by hand from the placed partition,
+which `make` does not rebuild yet); the buffer macro's Liberty as the platform
+ships it, whose `A_DOUT` capacitance limit is a thousand times too small (the
+memory release's own view is right);
+the whole sign-off run, coverage, gate-level simulation, flat timing and the IR-drop, skew and channel scripts;
 RTL freeze and the outlines as goals. The mutant survivors below still want
 better tests.
 
@@ -68,7 +72,7 @@ better tests.
 
 | Level | Outline | Picture |
 |---|---|---|
-| `kampar_edt` | 3,439.68 x 2,294.46 um (3:2) | [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
+| `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
 | `kampar_engine` | 1,368.48 x 684.18 um (2:1) | [placement](doc/images/kampar_engine_place.png) |
 
 The pictures are copied from the flow's reports by `make pictures`.
@@ -84,10 +88,11 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model's test, the kit test, the directed latency test,
-`signoff run --only lock,design,bench` on both levels with mutants on the top,
-the partition's flow through global placement with the floorplan and scan
-target check, and `signoff run --early` on both levels.
+It runs the model's test, the kit test, the directed latency test, the
+four-state reset simulation, `signoff run --only lock,design,bench` on both
+levels with mutants on the top, the partition's flow through global placement
+with the floorplan and scan target check, `signoff run --early` on both
+levels, and the partition's placement with the scan-shift simulation.
 
 Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
 `make report-interclock`, `make pictures`.
