@@ -132,6 +132,17 @@ def r3():
     return pixels
 
 
+def deep():
+    # rows 0 to 3 see 100 columns at dy 97 to 100 and one column at dy 0,
+    # which pops 99 vertices and refills the stack from deep in the macro
+    pixels = blank()
+    for x in range(100):
+        set_edge(pixels, x, 100, x % 64)
+    for y in range(4):
+        set_edge(pixels, 100, y, 0x30 + y)
+    return pixels
+
+
 def clamp():
     # circles of radius 32 around both edges cross the clamp, and column 64
     # ties between them at 1024 and above
@@ -156,6 +167,7 @@ def cases():
         yield "corners%d" % index, corner(index)
     yield "ties", ties()
     yield "r3", r3()
+    yield "deep", deep()
     yield "clamp", clamp()
     yield "random_01", random_window(0.01, 1001)
     yield "random_10", random_window(0.10, 1010)

@@ -42,5 +42,11 @@ all modules (bar 26/30)   25               26
 control (bar 14/20)       15               16
 ========================= ================ ================
 
+A later run of the same check (after commit ``d8ad71a``) left a refill address
+bit of the stack stuck at 0 alive: no case refilled the stack from above
+address 63. The model now generates a case ``deep`` (rows 0 to 3 pop 99
+vertices each) and the bench's cases run includes it; the draw over all
+modules then caught 27 of 30 and the control draw 16 of 20.
+
 The remaining survivors are listed in the README with their reasons. Not run:
 coverage, gate-level simulation, the engine level's own mutant draw.

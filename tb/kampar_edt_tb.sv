@@ -1445,7 +1445,7 @@ module kampar_edt_tb;
     int windows;
     step = "cases";
     names = '{"empty", "full", "corners0", "corners1", "corners2", "corners3", "ties", "r3", "clamp", "random_01",
-              "random_10", "random_50"};
+              "random_10", "random_50", "deep"};
     windows = names.size();
     set_streams(0, 1, 1000);
     for (int index = 0; index < windows; index++) begin

@@ -63,7 +63,6 @@ better tests.
 |---|---|
 | `kampar_request_queue` write index of engine 0 | write skid entries never fill: writes always win the macro, so only the unit bench in `tests/top` reaches them |
 | `kampar_engine_pack` lane bit of engine 3 in the column pass | the top merges lane `e` from engine `e` only, so the other lanes are not observable |
-| `kampar_engine_build` stack address bit 6 | not yet analysed |
 | `kampar_engine_bist` port B enable held on | extra reads that no output uses |
 | `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
 | `kampar_engine_fill` ready term, fill head reset, build height compare | not yet analysed |
