@@ -94,7 +94,7 @@ finish-engine: route-engine
 	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb -- \
 	  $(OPENROAD) flow/engine/finish.tcl
 	@$(STAGE) gds-engine $(ENGINE)/logs/6_gds.log --out $(ENGINE)/6_final.gds \
-	  flow/engine/stream.py build/kit/sg13g2.lyt build/kit/sg13g2.map $(ENGINE)/6_final.def $(STACK_GDS) -- \
+	  $(KIT_STAMP) flow/engine/stream.py $(ENGINE)/6_final.def -- \
 	  $(PYTHON_EXE) flow/engine/stream.py kampar_engine $(ENGINE)/6_final.def $(ENGINE)/6_final.gds build/kit/sg13g2.lyt \
 	  $(abspath build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef $(STACK_LEF)) -- \
 	  build/kit/gds/sg13g2_stdcell.gds $(STACK_GDS)
