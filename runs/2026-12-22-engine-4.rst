@@ -1,7 +1,7 @@
 2026-12-22-engine-4: partition from the clock tree to GDS
 =========================================================
 
-Inputs: ``5_place.odb`` of engine-3, ``make views-engine``, run twice. The clock tree
+Inputs: commit ``91883bf``, ``make views-engine`` from the placement of engine-3, run twice. The clock tree
 clusters at most 8 sinks a leaf for the kit's fanout limit of 8, with a buffer
 distance of 100 um. After the tree the SDC is read again with
 ``::clock_tree_built`` set, so the port delays count from the tree's mean

@@ -17,8 +17,7 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-22-engine-2            kampar_engine  placement       -0.59      n/a       n/a    n/a        n/a   n/a          as engine-1, repair_design and
                                                                                                                         a first repair_timing
 2026-12-22-engine-3            kampar_engine  placement       -0.231     -7.23     n/a    n/a        n/a   495,092      ``21c6f6c``, ``FifoDepth`` 8
-2026-12-22-engine-4            kampar_engine  GDS, views      -0.406     -0.99     +0.020 0          0     521,794      ``5_place.odb`` of engine-3,
-                                                                                                                        scripts of the next commit
+2026-12-22-engine-4            kampar_engine  GDS, views      -0.406     -0.99     +0.020 0          0     521,794      ``91883bf``
 2026-12-22-top-1               kampar_edt     global route    +0.448     0         n/a    0          n/a   see record   ``4eca82e`` with provisional
                                                                                                                         partition views
 2026-12-22-bench-1             kampar_edt     RTL bench       n/a        n/a       n/a    n/a        n/a   n/a          ``d8ad71a``

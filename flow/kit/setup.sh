@@ -17,6 +17,15 @@ chmod -R u+w "$staging"
 find "$staging" -name "$withdrawn*" -exec rm -f {} +
 rm -f "$staging/sg13g2_update.py"
 
+# buffer macro, from the memory release: the platform's Liberty gives A_DOUT
+# a capacitance limit of 6.4e-14 in picofarads, the release's 0.064
+buffer=RM_IHPSG13_1P_512x64_c2_bm_bist
+cp "$sram/lef/$buffer.lef" "$staging/lef/"
+cp "$sram/gds/$buffer.gds" "$staging/gds/"
+for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m55C; do
+  cp "$sram/lib/${buffer}_$corner.lib" "$staging/lib/"
+done
+
 # stack macro of the envelope engine, from the memory release
 cp "$sram/lef/$stack.lef" "$staging/lef/"
 cp "$sram/gds/$stack.gds" "$staging/gds/"

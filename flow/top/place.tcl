@@ -18,12 +18,6 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.2
 }
 
-# The buffer macro's Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a
-# library whose unit is the picofarad, which stops the resizer (RSZ-0169).
-# Each of those nets has one load, its read-data register at the pins, so
-# the resizer is kept off them.
-set_dont_touch [get_nets -of_objects [get_pins -of_objects [get_cells -filter "ref_name == RM_IHPSG13_1P_512x64_c2_bm_bist"] -filter "direction == output"]]
-
 # Global placement. The top's own logic fills about a seventh of the free
 # core, so a low target density spreads it along the channels instead of
 # packing it against the macro pins. Routability-driven placement moves it
