@@ -20,5 +20,7 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-22-engine-4            kampar_engine  GDS, views      -0.406     -0.99     +0.020 0          0     521,794      ``91883bf``
 2026-12-22-top-1               kampar_edt     global route    +0.448     0         n/a    0          n/a   see record   ``4eca82e`` with provisional
                                                                                                                         partition views
+2026-12-22-top-2               kampar_edt     global route    +0.123     0         n/a    0          n/a   see record   ``e5b0ddc`` on the views of
+                                                                                                                        engine-4
 2026-12-22-bench-1             kampar_edt     RTL bench       n/a        n/a       n/a    n/a        n/a   n/a          ``d8ad71a``
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -13,30 +13,32 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt placed](doc/images/kampar_edt_place.png)
 
-The placed top (run 2026-12-22-top-1): engines 0 and 1 in the north row, 2 and
+The placed top (run 2026-12-22-top-2): engines 0 and 1 in the north row, 2 and
 3 mirrored in the south row, the eight buffer macros back to back in two rows
 split by the 240 um spine.
 
 ## Status
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans at 8.47 ns; clock trees, routing, GDS and the whole `signoff run`
-are still open.
+floorplans at 8.47 ns. The partition is also routed, with a GDS, an abstract
+and a timing view per corner; it misses setup by 0.41 ns. The top's clock
+tree and routing, the top's GDS and the whole `signoff run` are still open.
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
 | Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.231 ns at placement (stage target -0.42) | 2026-12-22-engine-3 | `21c6f6c` | open: no tree, no routing |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.448 ns at placement, provisional partition view | 2026-12-22-top-1 | `4eca82e` | open: no tree, no routing |
-| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.606 ns slow, hold -0.031 ns fast, before hold repair | 2026-12-22-top-1 | `4eca82e` | open: hold repair at the tree |
-| Hold, fast corner | 0 | not run | | | open |
-| Partition utilization (cells and macros over core) | 56% | 54.7% at placement | 2026-12-22-engine-3 | `21c6f6c` | open: final after routing |
-| Plain channel between partitions | 30 um | 22.6 um | 2026-12-22-top-1 | `4eca82e` | met in floorplan |
-| Spine at first global route (review R2) | no overflow | 0 overflowing cells, mean use 90.7% | 2026-12-22-top-1 | `4eca82e` | met, thin margin |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.406 ns routed and extracted (-0.231 at placement) | 2026-12-22-engine-4 | `91883bf` | open: 0.41 ns short |
+| Hold, partition, fast corner | 0 | +0.020 ns routed and extracted | 2026-12-22-engine-4 | `91883bf` | met before sign-off |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.123 ns at placement, on the routed partition's view | 2026-12-22-top-2 | `e5b0ddc` | open: no tree, no routing |
+| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast, before hold repair | 2026-12-22-top-2 | `e5b0ddc` | open: hold repair at the tree |
+| Hold, top, fast corner | 0 | not run | | | open |
+| Partition utilization (cells and macros over core) | 56% | 58% routed (54.7% at placement) | 2026-12-22-engine-4 | `91883bf` | open: 2 points over |
+| Plain channel between partitions | 30 um | 22.56 um | 2026-12-22-top-2 | `e5b0ddc` | met in floorplan |
+| Spine at first global route (review R2) | no overflow | 0 overflowing cells (mean use 90.7% at top-1) | 2026-12-22-top-2 | `e5b0ddc` | met, thin margin |
 | Static IR drop per rail (1.5% per level) | 3% | not run | | | open |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,757 synthesized, 20,011 placed | 2026-12-22-engine-3 | `21c6f6c` | within the ceiling |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized, 16,775 placed | 2026-12-22-top-1 | `4eca82e` | within the ceiling |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized, 16,724 placed | 2026-12-22-top-2 | `e5b0ddc` | within the ceiling |
 | Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
 | `signoff run` whole, both levels | SIGNOFF PASS | not run | | | open |
 
@@ -44,19 +46,18 @@ Closed: the specification, the review table (R1 to R12), the reference model,
 the full-size RTL with `FifoDepth` fixed at 8, the self-checking testbench
 (`signoff run --only lock,design,bench,mutants`: bench 14 of 14 runs, mutants
 pass both draws), the directed latency test, constraints of both levels and
-modes (`--early` passes on both), the kit set-up that refuses the withdrawn
+modes (`--early` passes on both), the partition routed to GDS with no overflow,
+no router DRC and no antenna violation, the kit set-up that refuses the withdrawn
 `RM_IHPSG13_1P_1024x64_c2_bm_bist`, and the flow through placement at both
 levels, with the scan-shift simulation through all eight stitched chains and
 the four-state reset simulation.
 
-Open: clock-tree synthesis, hold repair, routing, antennas, fill and GDS of
-both levels; the partition's abstract and timing views from a routed database
-(the top runs on provisional views written by hand from the placed partition,
-which `make` does not rebuild yet); the buffer macro's Liberty as the platform
-ships it, whose `A_DOUT` capacitance limit is a thousand times too small (the
-memory release's own view is right);
-the whole sign-off run, coverage, gate-level simulation, flat timing and the IR-drop, skew and channel scripts;
-RTL freeze and the outlines as goals. The mutant survivors below still want
+Open: the partition's last 0.41 ns of setup (stack macro read data into the
+build loop's spare entry) and 2 points of utilization over 56%; the top's
+clock tree, hold repair, routing, antennas, fill and GDS; the kit's DRC and
+LVS decks on any GDS;
+the whole sign-off run, coverage, gate-level simulation, flat timing and the
+IR-drop, skew and channel scripts; RTL freeze and the outlines as goals. The mutant survivors below still want
 better tests.
 
 | Mutant survivor | Why no top-level run catches it yet |
@@ -93,8 +94,9 @@ levels with mutants on the top, the partition's flow through global placement
 with the floorplan and scan target check, `signoff run --early` on both
 levels, and the partition's placement with the scan-shift simulation.
 
-Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
-`make report-interclock`, `make pictures`.
+Other targets: `make place-engine`, `make views-engine` (the partition to GDS,
+abstract and timing views), `make top-place`, `make top-global-route`,
+`make report-interclock`, `make test-scan-top`, `make pictures`.
 
 ## Documents
 
