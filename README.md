@@ -100,7 +100,7 @@ abstract and timing views), `make top-place`, `make top-global-route`,
 
 ## Documents
 
-- `doc/plan.rst`: the specification, with the floorplan and clocking
-- `doc/interface.rst`: ports, protocols and registers
-- `doc/design_review.rst`: the review table
-- `runs/`: the run table and a record of each run that decided something
+The documents are in `doc/`, in reStructuredText: the Kampar-EDT plan (the
+specification, with the floorplan and clocking), the Kampar-EDT interface
+(ports, protocols and registers) and the design review table. `runs/` holds
+the run table and a record of each run that decided something.
