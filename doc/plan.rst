@@ -312,9 +312,10 @@ A depth of 16 was planned, which keeps full rate when a second stall falls
 while the skid entries are still draining. The FIFOs are the partition's size
 driver (2,304 flops at 16), so ``FifoDepth`` is fixed after the first synthesis,
 between 8 and 32, at the value that brings the partition nearest 14,000 placed
-cells. The first synthesis at 16 gave 16,135 cells and 23,371 placed cells, so
-every allowed depth lies above 14,000 and the depth is fixed at 8 (15,757
-synthesized cells, 2,339 flops). The extra stalls that 8 gives away cost a few
+cells. The first synthesis at 16 gave 16,135 cells and 23,371 placed cells
+(runs 2026-12-22-engine-1 and -2), so every allowed depth lies above 14,000 and
+the depth is fixed at 8 (15,757 synthesized cells and 2,339 flops in run
+2026-12-22-engine-3). The extra stalls that 8 gives away cost a few
 cycles a window, measured in the window time. The partition outline and the
 scan chains are fixed with it.
 
