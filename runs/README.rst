@@ -18,6 +18,8 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         a first repair_timing
 2026-12-22-engine-3            kampar_engine  placement       -0.231     -7.23     n/a    n/a        n/a   495,092      ``21c6f6c``, ``FifoDepth`` 8
 2026-12-22-engine-4            kampar_engine  GDS, views      -0.406     -0.99     +0.020 0          0     521,794      ``91883bf``
+2026-12-22-engine-5            kampar_engine  sign-off run    -0.640     n/a       +0.020 n/a        0     see record   ``e5b0ddc``, database of
+                                                                                                                        engine-4
 2026-12-22-top-1               kampar_edt     global route    +0.448     0         n/a    0          n/a   see record   ``4eca82e`` with provisional
                                                                                                                         partition views
 2026-12-22-top-2               kampar_edt     global route    +0.123     0         n/a    0          n/a   see record   ``e5b0ddc`` on the views of

@@ -64,3 +64,8 @@ output_pct = [0.0, 25.0]
 name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 10.0
+
+[[allow]]
+what = "unread_input"
+names = ["rd_data[6]", "rd_data[7]", "rd_data[22]", "rd_data[23]", "rd_data[38]", "rd_data[39]", "rd_data[54]", "rd_data[55]"]
+reason = "bits 7:6 of every pixel are zero in each tile-buffer format (Kampar-EDT plan, Tile buffer), so the engine never reads them"

@@ -21,26 +21,29 @@ split by the 240 um spine.
 
 The design is **not signed off**. Both levels are placed on their designed
 floorplans at 8.47 ns. The partition is also routed, with a GDS, an abstract
-and a timing view per corner; it misses setup by 0.41 ns. The top's clock
+and a timing view per corner, and its first whole sign-off run passes DRC and
+LVS but misses setup by 0.64 ns. The top's clock
 tree and routing, the top's GDS and the whole `signoff run` are still open.
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
 | Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.406 ns routed and extracted (-0.231 at placement) | 2026-12-22-engine-4 | `91883bf` | open: 0.41 ns short |
-| Hold, partition, fast corner | 0 | +0.020 ns routed and extracted | 2026-12-22-engine-4 | `91883bf` | met before sign-off |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.640 ns at sign-off (flow's own extraction -0.406, placement -0.231) | 2026-12-22-engine-5 | `e5b0ddc` | open: 0.64 ns short |
+| Hold, partition, fast corner | 0 | +0.020 ns at sign-off | 2026-12-22-engine-5 | `e5b0ddc` | met |
+| Static IR drop, partition | 1.5% | within the limit (sign-off ir passes) | 2026-12-22-engine-5 | `e5b0ddc` | met |
 | Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.123 ns at placement, on the routed partition's view | 2026-12-22-top-2 | `e5b0ddc` | open: no tree, no routing |
 | clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast, before hold repair | 2026-12-22-top-2 | `e5b0ddc` | open: hold repair at the tree |
 | Hold, top, fast corner | 0 | not run | | | open |
 | Partition utilization (cells and macros over core) | 56% | 58% routed (54.7% at placement) | 2026-12-22-engine-4 | `91883bf` | open: 2 points over |
 | Plain channel between partitions | 30 um | 22.56 um | 2026-12-22-top-2 | `e5b0ddc` | met in floorplan |
 | Spine at first global route (review R2) | no overflow | 0 overflowing cells (mean use 90.7% at top-1) | 2026-12-22-top-2 | `e5b0ddc` | met, thin margin |
-| Static IR drop per rail (1.5% per level) | 3% | not run | | | open |
+| Static IR drop per rail, top (1.5% per level) | 3% | not run | | | open |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,757 synthesized, 20,011 placed | 2026-12-22-engine-3 | `21c6f6c` | within the ceiling |
 | Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized, 16,724 placed | 2026-12-22-top-2 | `e5b0ddc` | within the ceiling |
 | Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
-| `signoff run` whole, both levels | SIGNOFF PASS | not run | | | open |
+| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, IR, equivalence among them); slack, electrical, gatesim, structure, record miss | 2026-12-22-engine-5 | `e5b0ddc` | open, misses in `signoff/pending` |
+| `signoff run` whole, top | SIGNOFF PASS | not run | | | open |
 
 Closed: the specification, the review table (R1 to R12), the reference model,
 the full-size RTL with `FifoDepth` fixed at 8, the self-checking testbench
@@ -52,11 +55,11 @@ no router DRC and no antenna violation, the kit set-up that refuses the withdraw
 levels, with the scan-shift simulation through all eight stitched chains and
 the four-state reset simulation.
 
-Open: the partition's last 0.41 ns of setup (stack macro read data into the
-build loop's spare entry) and 2 points of utilization over 56%; the top's
-clock tree, hold repair, routing, antennas, fill and GDS; the kit's DRC and
-LVS decks on any GDS;
-the whole sign-off run, coverage, gate-level simulation, flat timing and the
+Open: the partition's last 0.64 ns of setup (stack macro read data into the
+build loop's spare entry), its four slew misses, and its gate-level runs, which
+fail on an RTL assertion checked before the synchronized reset has acted,
+and its 2 points of utilization over 56%; the top's clock tree, hold repair, routing, antennas, fill and GDS; the kit's DRC and
+LVS decks on the top's GDS; the top's sign-off run, flat timing and the
 IR-drop, skew and channel scripts; RTL freeze and the outlines as goals. The mutant survivors below still want
 better tests.
 
@@ -67,6 +70,21 @@ better tests.
 | `kampar_engine_bist` port B enable held on | extra reads that no output uses |
 | `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
 | `kampar_engine_fill` ready term, fill head reset, build height compare | not yet analysed |
+| five of the partition's own draw (engine-5): divider drop index, write FIFO entry gate, read address launch, fill word completion, BIST read valid | not yet analysed |
+
+Known weaknesses, found in the runs and not yet mended:
+
+- About 820 nets cross the macro rows against the plan's 410, mostly the
+  eight-way read broadcast built as one OR tree. The spine routes globally
+  without overflow, but at 90.7% mean use (top-1).
+- The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
+  at the ends of the macro rows (top-1).
+- The ingest and BIST port registers sit in the north channel, not under their
+  pins.
+- The partition places at 20,011 cells against an estimate of 14,000, at the
+  smallest allowed `FifoDepth`; the Booth multipliers and parallel-prefix adders
+  of the pop test and the repair buffers make the difference (engine-1, -3).
+- 26 to 27 of 30 mutants over all modules are caught, against a bar of 26.
 
 ## Layout
 
