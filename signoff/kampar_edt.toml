@@ -3,7 +3,7 @@ design = "designs/kampar_edt.json"
 patience = 4
 
 [files]
-synth = "build/kampar_edt/1_synth.v"
+synth = "build/kampar_edt/synth/1_synth.v"
 odb = "build/kampar_edt/6_final.odb"
 gds = "build/kampar_edt/6_final.gds"
 
