@@ -142,6 +142,16 @@ module kampar_bank_arbiter
     end
   end
 
+  // gate-level runs start from random state, so the checks wait for the first reset.
+  // the assertions are the flag's only load, so synthesis drops it with them
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
   // macro pins
   logic [BufferMacros-1:0] ingest_hit;
   logic [BufferMacros-1:0] bist_hit;
@@ -192,32 +202,32 @@ module kampar_bank_arbiter
 
     assign access = {ingest_hit[macro], bist_hit[macro], packer_hit[macro], write_hit[macro], read_hit[macro]};
 
-    one_access: assert property (@(posedge clk) disable iff (!rst_n)
+    one_access: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       (access & (access - 1'b1)) == '0);
   end
 
   // request checks
   for (genvar engine = 0; engine < Banks; engine++) begin : gen_check
-    column_read_merge: assert property (@(posedge clk) disable iff (!rst_n)
+    column_read_merge: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !column_read || (read_head_addr[engine] == read_head_addr[0]));
 
-    column_write_merge: assert property (@(posedge clk) disable iff (!rst_n)
+    column_write_merge: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !column_write || (write_head_addr[engine] == write_head_addr[0]));
 
-    column_lane: assert property (@(posedge clk) disable iff (!rst_n)
+    column_lane: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !(wr_valid[engine] && !row_pass) || (wr_lanes[engine] == 4'(1 << engine)));
 
-    row_lanes: assert property (@(posedge clk) disable iff (!rst_n)
+    row_lanes: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !(wr_valid[engine] && row_pass) || (wr_lanes[engine] == 4'hF));
 
-    row_read_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    row_read_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !(read_head_valid[engine] && row_pass) || (read_head_addr[engine][6:5] == 2'(engine)));
 
-    row_write_bank: assert property (@(posedge clk) disable iff (!rst_n)
+    row_write_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
       !(write_head_valid[engine] && row_pass) || (write_head_addr[engine][6:5] == 2'(engine)));
   end
 
-  packer_never_waits: assert property (@(posedge clk) disable iff (!rst_n)
+  packer_never_waits: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !packer_valid || (!(|read_head_valid) && !(|write_head_valid) && !ingest_valid && !bist_valid));
 
 endmodule

@@ -161,10 +161,27 @@ module kampar_bist_port
     end
   end
 
-  buffer_returns: assert property (@(posedge clk) disable iff (!rst_n)
+  // gate-level runs start from random state, so the checks wait for the first reset.
+  // the assertions are the flag's only load, so synthesis drops it with them
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  buffer_returns: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     buffer_read_valid == (read_stage[2] && buffer_stage[2]));
 
-  engine_returns: assert property (@(posedge clk) disable iff (!rst_n)
+  engine_returns: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !(read_stage[Stages-1] && engine_stage[Stages-1]) || engine_bist_dout_valid[engine_index[Stages-1]]);
+
+  // an engine returns stack data for its own reads and at no other time
+  for (genvar engine = 0; engine < Banks; engine++) begin : gen_engine_check
+    engine_quiet: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+      !engine_bist_dout_valid[engine]
+      || (read_stage[Stages-1] && engine_stage[Stages-1] && (engine_index[Stages-1] == 2'(engine))));
+  end
 
 endmodule

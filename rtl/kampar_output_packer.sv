@@ -136,7 +136,17 @@ module kampar_output_packer
 
   assign drain_end = beat_accept && dist_last;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // gate-level runs start from random state, so the checks wait for the first reset.
+  // the assertions are the flag's only load, so synthesis drops it with them
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !read_data_valid || (fifo_count < (IndexBits+1)'(FifoEntries)) || output_load);
 
 endmodule

@@ -106,10 +106,20 @@ module kampar_request_queue
 
   assign empty = !head_valid && skid_empty;
 
-  no_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  // gate-level runs start from random state, so the checks wait for the first reset.
+  // the assertions are the flag's only load, so synthesis drops it with them
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !push || (occupancy < 3'(Capacity)) || pop);
 
-  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n)
+  no_empty_pop: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !pop || head_valid);
 
 endmodule

@@ -175,7 +175,17 @@ module kampar_tile_buffer
   assign packer_data_valid = |packer_returned;
   assign bist_data_valid = |bist_returned;
 
-  one_broadcast: assert property (@(posedge clk) disable iff (!rst_n)
+  // gate-level runs start from random state, so the checks wait for the first reset.
+  // the assertions are the flag's only load, so synthesis drops it with them
+  logic reset_applied = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_applied <= 1'b1;
+    end
+  end
+
+  one_broadcast: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     (broadcast_select & (broadcast_select - 1'b1)) == '0);
 
 endmodule

@@ -69,3 +69,9 @@ load_ff = 10.0
 what = "unread_input"
 names = ["rd_data[6]", "rd_data[7]", "rd_data[22]", "rd_data[23]", "rd_data[38]", "rd_data[39]", "rd_data[54]", "rd_data[55]"]
 reason = "bits 7:6 of every pixel are zero in each tile-buffer format (Kampar-EDT plan, Tile buffer), so the engine never reads them"
+
+# the partition's own bench, at its ports, with stops, late read data and BIST
+[[extra_bench]]
+top = "kampar_engine_tb"
+files = ["tests/engine/kampar_engine_tb.sv"]
+plusargs = ["+engine=0 +seed=4", "+engine=1 +seed=1 +stress=1", "+engine=2 +seed=2 +stress=2", "+engine=3 +seed=3 +stress=1"]

@@ -1273,8 +1273,10 @@ module kampar_edt_tb;
     dist_hold_data = 64'd0;
     dist_hold_last = 1'b0;
 
-    core_pin_hist = 8'hff;
-    axi_pin_hist = 8'hff;
+    // both pins are low from time 0, so nothing is judged until the
+    // synchronizers have carried that reset to the flops
+    core_pin_hist = 8'h00;
+    axi_pin_hist = 8'h00;
     bist_en_hist = 8'h00;
     active_hist = 8'h00;
     for (int index = 0; index < 16; index++)
