@@ -354,6 +354,10 @@ engine takes every word; it launches a request only when its read FIFO has a
 free entry that no outstanding request has claimed. A request launched at edge
 0 without contention is captured by the engine at edge 4, in both passes.
 
+Between transfers the engine holds ``rd_req_addr``, ``wr_addr``, ``wr_data`` and
+``wr_lanes`` at their last values. Lanes of ``wr_data`` outside ``wr_lanes``
+carry zero. The partition's own testbench checks both.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
