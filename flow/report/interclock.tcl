@@ -6,12 +6,34 @@ set_thread_count 2
 set corner $::env(CROSSING_CORNER)
 set kit_corners $corner
 set top_dir $::env(TOP_DIR)
-read_db $top_dir/3_3_detail_place.odb
+
+# the furthest stage built: routed with its extraction, the clock tree, or
+# placement with ideal clocks
+if {[file exists $top_dir/6_final.odb] && [file exists $top_dir/6_final_$corner.spef]} {
+  set stage 6_final
+} elseif {[file exists $top_dir/4_1_cts.odb]} {
+  set stage 4_1_cts
+} else {
+  set stage 3_3_detail_place
+}
+read_db $top_dir/$stage.odb
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list $corner $::env(ENGINE_LIB)]
-flow_read_sdc constraints/kampar_edt.func.sdc
-source build/kit/setRC.tcl
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
-estimate_parasitics -placement
+if {$stage eq "3_3_detail_place"} {
+  flow_read_sdc constraints/kampar_edt.func.sdc
+  source build/kit/setRC.tcl
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  estimate_parasitics -placement
+} else {
+  source flow/top/constraints.tcl
+  top_timing constraints/kampar_edt.func.sdc
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  if {$stage eq "6_final"} {
+    read_spef $top_dir/6_final_$corner.spef
+  } else {
+    estimate_parasitics -placement
+  }
+}
+puts "crossing: $stage, $corner corner"
 
 # functional mode, as sign-off times it; shift paths are left to the shift mode
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -1,0 +1,52 @@
+report_dir := build/report
+report_sta = sta -no_init -no_splash -threads 2 -exit
+report_openroad = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit
+
+.PHONY: report report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels \
+        report-latency test-report
+
+# every report, each run even when one before it fails
+report:
+	@status=0; \
+	for target in report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels report-latency; do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
+# the top linked with every partition's netlist, setup at slow and hold at fast
+report-flat-timing: kit
+	@mkdir -p $(report_dir)
+	@status=0; \
+	for corner in slow fast; do \
+	  env REPORT_CORNER=$$corner $(report_sta) flow/report/flat_timing.tcl 2>&1 | tee $(report_dir)/flat_timing_$$corner.txt || status=1; \
+	done; \
+	exit $$status
+
+# reads the clock arrival tables that report-flat-timing leaves
+report-clock-skew:
+	@mkdir -p $(report_dir)
+	python3 flow/report/clock_skew.py | tee $(report_dir)/clock_skew.txt
+
+report-utilization:
+	@mkdir -p $(report_dir)
+	@status=0; \
+	for level in kampar_engine kampar_edt; do \
+	  env REPORT_LEVEL=$$level $(report_openroad) flow/report/utilization.tcl 2>&1 | tee $(report_dir)/utilization_$$level.txt || status=1; \
+	done; \
+	exit $$status
+
+report-ir-drop:
+	@mkdir -p $(report_dir)
+	python3 flow/report/ir_drop.py | tee $(report_dir)/ir_drop.txt
+
+report-channels:
+	@mkdir -p $(report_dir)
+	$(report_openroad) flow/report/channels.tcl 2>&1 | tee $(report_dir)/channels.txt
+
+report-latency: test-latency
+	@mkdir -p $(report_dir)
+	python3 flow/report/latency.py | tee $(report_dir)/latency.txt
+
+# each report fails on a deliberately bad input
+test-report: kit
+	tests/report/run.sh

@@ -1,0 +1,32 @@
+read_db $::env(FAULT_FROM)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+switch $::env(FAULT) {
+  sparse {
+    # every second standard cell removed, which halves the cell area
+    set index 0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      if {![$master isBlock] && ![$master isFiller] && [incr index] % 2 == 0} {
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  spread {
+    # the east engines moved 40 um further east, so the gap between the
+    # engines of each row grows past 30 um with nothing placed in it
+    foreach name {u_engine1 u_engine3} {
+      set inst [$block findInst $name]
+      lassign [$inst getLocation] x y
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {$x + 40 * $dbu}] $y
+      $inst setPlacementStatus FIRM
+    }
+  }
+  default {
+    error "unknown fault $::env(FAULT)"
+  }
+}
+
+write_db $::env(FAULT_TO)
