@@ -20,8 +20,8 @@ ENGINE_SDC := constraints/kampar_engine.func.sdc
 TOP_SYNTH := build/kampar_edt/synth
 
 .PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
-        cts-engine grt-engine route-engine finish-engine views-engine \
-        early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures
+        cts-engine grt-engine route-engine eco-engine finish-engine views-engine \
+        early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures signoff
 
 # kit
 
@@ -85,13 +85,25 @@ route-engine: grt-engine
 	  $(FLOW_COMMON) flow/engine/route.tcl $(ENGINE)/5_2_grt.odb -- \
 	  $(OPENROAD) flow/engine/route.tcl
 
+# repair on parasitics extracted from the routed database in a session of its own
+eco-engine: route-engine
+	@$(STAGE) extract-engine $(ENGINE)/logs/5_4_extract.log \
+	  --out $(ENGINE)/5_3_route_slow.spef --out $(ENGINE)/5_3_route_fast.spef \
+	  $(FLOW_COMMON) flow/engine/extract.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb -- \
+	  $(OPENROAD) flow/engine/extract.tcl
+	@$(STAGE) eco-engine $(ENGINE)/logs/5_4_eco.log --out $(ENGINE)/5_4_eco.odb \
+	  $(FLOW_COMMON) flow/engine/eco.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb \
+	  $(ENGINE)/5_3_route_slow.spef $(ENGINE)/5_3_route_fast.spef -- \
+	  $(OPENROAD) flow/engine/eco.tcl
+
 STACK_GDS := build/kit/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 STACK_LEF := build/kit/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
-finish-engine: route-engine
+finish-engine: eco-engine
 	@$(STAGE) finish-engine $(ENGINE)/logs/6_final.log --out $(ENGINE)/6_final.odb --out $(ENGINE)/6_final.v \
 	  --out $(ENGINE)/6_final.def --out $(ENGINE)/6_final.spef \
-	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb -- \
+	  --out $(ENGINE)/6_final_slow.spef --out $(ENGINE)/6_final_fast.spef \
+	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_4_eco.odb -- \
 	  $(OPENROAD) flow/engine/finish.tcl
 	@$(STAGE) gds-engine $(ENGINE)/logs/6_gds.log --out $(ENGINE)/6_final.gds \
 	  $(KIT_STAMP) flow/engine/stream.py $(ENGINE)/6_final.def -- \
@@ -106,7 +118,8 @@ views-engine: finish-engine
 	  $(OPENROAD) flow/engine/abstract.tcl
 	@for corner in slow typ fast; do \
 	  $(STAGE) views-engine-$$corner $(ENGINE)/logs/7_views_$$corner.log --out $(ENGINE)/kampar_engine_$$corner.lib \
-	    $(FLOW_COMMON) flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb $(ENGINE)/6_final.spef -- \
+	    $(FLOW_COMMON) flow/engine/views.tcl $(ENGINE_SDC) $(ENGINE)/6_final.odb \
+	    $(ENGINE)/6_final.spef $(ENGINE)/6_final_slow.spef $(ENGINE)/6_final_fast.spef -- \
 	    env VIEW_CORNER=$$corner $(OPENROAD) flow/engine/views.tcl; \
 	done
 
@@ -118,8 +131,10 @@ early-engine: gpl-engine
 early-top: synth-top
 	signoff run signoff/kampar_edt.toml --early $(TOP_SYNTH)/1_synth.v --out $(TOP_SYNTH)/early
 
-# small copies of the placement pictures for the documents
+# small copies of the layout pictures for the documents
 pictures:
+	convert build/kampar_edt/reports/6_final.png -resize 800x -colors 64 doc/images/kampar_edt_route.png
+	convert $(ENGINE)/reports/6_final.png -resize 800x -colors 64 doc/images/kampar_engine_route.png
 	convert build/kampar_edt/reports/layout.png -resize 600x -colors 64 doc/images/kampar_edt_place.png
 	convert build/kampar_edt/reports/congestion.png -resize 600x -colors 64 doc/images/kampar_edt_congestion.png
 	convert $(ENGINE)/reports/5_place.png -resize 600x -colors 64 doc/images/kampar_engine_place.png
@@ -133,10 +148,10 @@ test-latency:
 	tests/latency/run.sh
 
 function-engine:
-	signoff run signoff/kampar_engine.toml --only lock,design,bench --out build/signoff/kampar_engine.function
+	signoff run signoff/kampar_engine.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/kampar_engine.function
 
 function-top:
-	signoff run signoff/kampar_edt.toml --only lock,design,bench,mutants --out build/signoff/kampar_edt.function
+	signoff run signoff/kampar_edt.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/kampar_edt.function
 
 ci: test-model test-kit test-latency test-xprop function-engine function-top gpl-engine check-targets-engine \
     early-engine early-top test-scan-engine
@@ -144,7 +159,7 @@ ci: test-model test-kit test-latency test-xprop function-engine function-top gpl
 # clk to axi_clk paths of the placed top, with the port skew in the uncertainty
 report-interclock: top-place
 	for corner in slow fast; do \
-	  CROSSING_CORNER=$$corner TOP_DIR=build/kampar_edt ENGINE_LIB=$(ENGINE_LIB_SLOW) \
+	  CROSSING_CORNER=$$corner TOP_DIR=build/kampar_edt ENGINE_LIB=$(ENGINE_DIR)/kampar_engine_$$corner.lib \
 	  openroad -no_init -no_splash -threads 2 -exit flow/report/interclock.tcl \
 	  | tee build/kampar_edt/reports/interclock_$$corner.txt; \
 	done
@@ -152,6 +167,20 @@ report-interclock: top-place
 clean-engine:
 	rm -rf $(ENGINE)
 
+# both levels to GDS, their sign-off runs, the project's reports and the
+# hand-off views; every step runs, and the target fails if any step failed
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory views-engine || status=1; \
+	signoff run signoff/kampar_engine.toml -j 8 --out build/signoff/kampar_engine || status=1; \
+	$(MAKE) --no-print-directory top-finish || status=1; \
+	signoff run signoff/kampar_edt.toml -j 8 --out build/signoff/kampar_edt || status=1; \
+	$(MAKE) --no-print-directory report || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	exit $$status
+
 -include flow/top/top.mk
+-include flow/report/report.mk
+-include flow/handoff/handoff.mk
 -include flow/check/targets.mk
 -include tests/sim.mk

@@ -19,6 +19,54 @@ proc flow_timing {sdc} {
   flow_read_sdc $sdc
   unset_case_analysis [get_ports {test_mode scan_en}]
   source build/kit/setRC.tcl
+  flow_corner_rc
+}
+
+# wire capacitance per layer as the kit's extraction rules give it on routed
+# wires, fitted over the 6,210 nets longer than 20 um of run engine-4. the
+# platform's estimate has half of it on Metal5, so long Metal5 nets went
+# unrepaired. sign-off extracts once and takes the capacitance 12% up at the
+# slow corner and 12% down at the fast one, so the estimate does the same.
+set flow_extraction_scale {slow 1.12 fast 0.88}
+
+proc flow_corner_rc {} {
+  global flow_extraction_scale
+  set layers {
+    Metal2 2.53519E-03 1.50E-04
+    Metal3 1.54329E-03 1.59E-04
+    Metal4 6.31424E-04 1.65E-04
+    Metal5 6.84051E-04 1.77E-04
+  }
+  foreach {corner scale} $flow_extraction_scale {
+    if {[sta::find_scene $corner] eq "NULL"} {
+      continue
+    }
+    foreach {layer resistance capacitance} $layers {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance \
+        -capacitance [expr {$scale * $capacitance}]
+    }
+    set_wire_rc -corner $corner -signal -resistance 2.07259E-03 -capacitance [expr {$scale * 1.63E-04}]
+    set_wire_rc -corner $corner -clock -resistance 2.48603E-03 -capacitance [expr {$scale * 1.63E-04}]
+  }
+}
+
+# one extraction, written again for each corner with its capacitance scaled,
+# as NAME_slow.spef and NAME_fast.spef
+proc flow_corner_spef {spef} {
+  global flow_extraction_scale
+  set channel [open $spef r]
+  set text [read $channel]
+  close $channel
+  foreach {corner scale} $flow_extraction_scale {
+    if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)$} $text -> unit dimension]} {
+      error "spef: $spef has no C_UNIT line"
+    }
+    set scaled [regsub -line {^\*C_UNIT .*$} $text "*C_UNIT [expr {$scale * $unit}] $dimension"]
+    set file [file rootname $spef]_$corner.spef
+    set channel [open $file w]
+    puts -nonewline $channel $scaled
+    close $channel
+  }
 }
 
 # unconstrained endpoints, missing port delays, loops and clock problems

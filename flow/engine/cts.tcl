@@ -15,10 +15,41 @@ set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 # at most 8 sinks and the root is buffered every 100 um. the builder stops
 # with CTS-0118 when it looks for its dummy load inverter in this database,
 # so dummy loads are left out.
+# the stack macros and clock gates go in the register tree. in a tree of
+# their own the builder matched it to the register tree with six delay
+# buffers, which clocked the macros 0.2 to 0.4 ns after the flops that
+# capture their read data, on the partition's worst path.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 100 -repair_clock_nets -dont_use_dummy_load \
-  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+  -no_insertion_delay -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+
+# sinks that the builder hangs on a trunk buffer, beside the buffers of the
+# next level, are clocked about 0.12 ns ahead of the leaves. in run engine-6
+# four of them were more than the specification's 0.5 ns ahead of the mean
+# arrival at the port registers, so each such group gets a leaf buffer.
+set trunks [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}
+}]
+set leaf 0
+foreach trunk $trunks {
+  set net [get_nets -of_objects [get_pins $trunk/X]]
+  set sinks {}
+  set buffers 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    if {[string match clkbuf_* [get_full_name [get_cells -of_objects $pin]]]} {
+      incr buffers
+    } else {
+      lappend sinks $pin
+    }
+  }
+  if {$buffers > 0 && [llength $sinks] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $sinks \
+      -buffer_name clkbuf_sinks_$leaf -net_name clknet_sinks_$leaf
+    puts "cts: [llength $sinks] sinks of $trunk moved to clkbuf_sinks_$leaf"
+    incr leaf
+  }
+}
 global_connect
 set_propagated_clock [all_clocks]
 detailed_placement

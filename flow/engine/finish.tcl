@@ -4,7 +4,7 @@ set_thread_count 8
 
 set engine build/kampar_engine
 set reports $engine/reports
-read_db $engine/5_3_route.odb
+read_db $engine/5_4_eco.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::clock_tree_built 1
@@ -22,12 +22,13 @@ write_def $engine/6_final.def
 write_verilog $engine/6_final.v
 write_verilog -include_pwr_gnd $engine/6_final_pwr.v
 
-# timing on extracted parasitics
+# timing on extracted parasitics, max at the slow corner and min at the fast
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file build/kit/rcx_patterns.rules
 write_spef $engine/6_final.spef
-read_spef -corner slow $engine/6_final.spef
-read_spef -corner fast $engine/6_final.spef
+flow_corner_spef $engine/6_final.spef
+read_spef -corner slow $engine/6_final_slow.spef
+read_spef -corner fast $engine/6_final_fast.spef
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} \
   -format full_clock_expanded > $reports/6_final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} \

@@ -6,6 +6,7 @@ set engine build/kampar_engine
 set stack RM_IHPSG13_2P_256x32_c2_bm_bist
 set corner $::env(VIEW_CORNER)
 array set cell_lib [list slow $kit_cell_lib(slow) typ $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib fast $kit_cell_lib(fast)]
+array set spef [list slow $engine/6_final_slow.spef typ $engine/6_final.spef fast $engine/6_final_fast.spef]
 array set macro_lib [list slow [kit_macro_lib $stack slow] typ $kit/lib/${stack}_typ_1p20V_25C.lib fast [kit_macro_lib $stack fast]]
 
 # one corner a session. with several loaded, the fast view takes the slow
@@ -30,7 +31,7 @@ close $channel
 set ::clock_tree_built 1
 flow_timing $views_sdc
 set_propagated_clock [all_clocks]
-read_spef $engine/6_final.spef
+read_spef $spef($corner)
 
 report_worst_slack -max
 report_worst_slack -min
