@@ -45,7 +45,15 @@ short. The 0.05 ns margin covers that change.
       open: record
 
 Slack failed only on its pending row, which had nothing left to cover and
-was removed. The record run that followed is below.
+was removed. A second whole run with ``--record`` wrote the partition's 13
+figures to ``runs/signoff.csv`` and failed only on the record row of the
+pending list, which was then removed. A third whole run, on the same GDS and
+RTL, gave:
+
+::
+
+    SIGNOFF PASS kampar_engine: 29 passed; not applicable: frozen, rebuilt,
+      levels, goals, faults
 
 The worst setup paths are still the pop decision from
 ``u_build.position_step[1]``, now at +0.03 ns. The build loop stays spread
@@ -54,4 +62,5 @@ The design area is 526,310 um2, 58% of the core, where the specification
 asks for 56%.
 
 Stage times on 8 threads: repair and reroute 175 s, final database 14 s.
-The plain sign-off run took 9 min 10 s.
+The sign-off runs took 9 min 10 s, 9 min 23 s (with ``--record``) and
+10 min 6 s.

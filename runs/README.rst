@@ -7,7 +7,7 @@ the diagnosis and what followed. Slacks are at the slow corner (1.08 V, 125 C)
 with 5% OCV and 0.25 ns setup uncertainty, with ideal clocks before the
 clock tree and extracted parasitics after routing. Area counts standard
 cells and macros. Hold is at the fast corner. DRC is the router's own count;
-the kit's DRC and LVS decks have not run.
+the kit's DRC and LVS decks run in each sign-off run.
 
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
 Run                            Level          Stage reached   WNS (ns)   TNS (ns)  Hold   Overflow   DRC   Area (um2)   Inputs
@@ -20,6 +20,14 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-22-engine-4            kampar_engine  GDS, views      -0.406     -0.99     +0.020 0          0     521,794      ``91883bf``
 2026-12-22-engine-5            kampar_engine  sign-off run    -0.640     n/a       +0.020 n/a        0     see record   ``e5b0ddc``, database of
                                                                                                                         engine-4
+2026-12-23-engine-6            kampar_engine  sign-off run    -0.123     -0.60     +0.030 0          0     528,836      ``e843b42`` and the ECO stage
+                                                                                                                        after routing, new build
+2026-12-23-engine-7            kampar_engine  GDS, views      -0.350     -7.21     +0.032 0          0     see record   as engine-6, leaf buffers
+                                                                                                                        for six trunk sinks
+2026-12-23-engine-8            kampar_engine  sign-off run    -0.026     -0.07     +0.032 0          0     525,911      as engine-7, repair by
+                                                                                                                        sizing alone
+2026-12-23-engine-9            kampar_engine  SIGNOFF PASS    +0.031     0         +0.032 0          0     526,310      ``d3451f3``, buffers for
+                                                                                                                        weak drivers, useful skew
 2026-12-22-top-1               kampar_edt     global route    +0.448     0         n/a    0          n/a   see record   ``4eca82e`` with provisional
                                                                                                                         partition views
 2026-12-22-top-2               kampar_edt     global route    +0.123     0         n/a    0          n/a   see record   ``e5b0ddc`` on the views of

@@ -80,20 +80,29 @@ puts [format "core  %9.2f x %8.2f um  (%.3f:1), %.0f um2, margins %.2f and %.2f 
 puts [format "grid  site %.2f um, row %.2f um" $site_width $row_height]
 puts ""
 
-# The partition's outline at the target: a 2:1 core on whole rows, then
-# whole sites up to the area, with the present margins.
+# The partition's outline at the target: a 2:1 die on whole rows and sites
+# with the present margins, the one whose utilization lies nearest the target.
 if {$level eq "kampar_engine"} {
-  set needed [expr {($cell_area + $macro_area) * 100.0 / $target}]
-  set outline_rows [expr {int(round(sqrt($needed / 2.0) / $row_height))}]
-  set outline_sites [expr {int(ceil($needed / ($outline_rows * $row_height) / $site_width))}]
-  set outline_core_width [expr {$outline_sites * $site_width}]
-  set outline_core_height [expr {$outline_rows * $row_height}]
-  set outline_width [expr {$outline_core_width + 2 * $margin_x}]
-  set outline_height [expr {$outline_core_height + 2 * $margin_y}]
-  set outline_utilization [expr {100.0 * ($cell_area + $macro_area) / ($outline_core_width * $outline_core_height)}]
-  puts [format "outline at %d%% and 2:1: core %d sites x %d rows, %.2f x %.2f um (%.0f um2),\
-    die %.2f x %.2f um, %.2f%%" $target $outline_sites $outline_rows $outline_core_width $outline_core_height \
-    [expr {$outline_core_width * $outline_core_height}] $outline_width $outline_height $outline_utilization]
+  set design_area [expr {$cell_area + $macro_area}]
+  set best {}
+  for {set outline_rows 100} {$outline_rows <= 300} {incr outline_rows} {
+    set outline_height [expr {$outline_rows * $row_height + 2 * $margin_y}]
+    set outline_sites [expr {int(round((2 * $outline_height - 2 * $margin_x) / $site_width))}]
+    set outline_width [expr {$outline_sites * $site_width + 2 * $margin_x}]
+    if {abs($outline_width - 2 * $outline_height) > $site_width / 2} {
+      continue
+    }
+    set outline_core [expr {$outline_sites * $site_width * $outline_rows * $row_height}]
+    set outline_utilization [expr {100.0 * $design_area / $outline_core}]
+    set distance [expr {abs($outline_utilization - $target)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $outline_rows $outline_sites $outline_width $outline_height $outline_core $outline_utilization]
+    }
+  }
+  lassign $best distance outline_rows outline_sites outline_width outline_height outline_core outline_utilization
+  puts [format "outline at %d%% and 2:1: die %.2f x %.2f um, core %d sites x %d rows, %.2f x %.2f um (%.0f um2), %.2f%%" \
+    $target $outline_width $outline_height $outline_sites $outline_rows [expr {$outline_sites * $site_width}] \
+    [expr {$outline_rows * $row_height}] $outline_core $outline_utilization]
   puts ""
 
   # The target is stated to the whole percent, so it is met when the
