@@ -28,6 +28,8 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         sizing alone
 2026-12-23-engine-9            kampar_engine  SIGNOFF PASS    +0.031     0         +0.032 0          0     526,310      ``d3451f3``, buffers for
                                                                                                                         weak drivers, useful skew
+2026-12-23-engine-10           kampar_engine  sign-off run    -0.002     n/a       +0.030 0          0     524,661      ``12c42aa``, trial at the
+                                                                                                                        frozen outline, uncommitted
 2026-12-22-top-1               kampar_edt     global route    +0.448     0         n/a    0          n/a   see record   ``4eca82e`` with provisional
                                                                                                                         partition views
 2026-12-22-top-2               kampar_edt     global route    +0.123     0         n/a    0          n/a   see record   ``e5b0ddc`` on the views of
