@@ -23,9 +23,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "kampar_engine"
-lef = "build/kampar_engine/kampar_engine.lef"
-gds = "build/kampar_engine/6_final.gds"
-lib = { slow = "build/kampar_engine/kampar_engine_slow.lib", typical = "build/kampar_engine/kampar_engine_typ.lib", fast = "build/kampar_engine/kampar_engine_fast.lib" }
+lef = "build/kampar_edt/engine_views/kampar_engine.lef"
+gds = "build/kampar_edt/engine_views/6_final.gds"
+lib = { slow = "build/kampar_edt/engine_views/kampar_engine_slow.lib", typical = "build/kampar_edt/engine_views/kampar_engine_typ.lib", fast = "build/kampar_edt/engine_views/kampar_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,182 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/top/report.tcl
+source flow/top/constraints.tcl
+source flow/top/repair.tcl
+set_thread_count 4
+
+set top_dir $::env(TOP_DIR)
+set reports $top_dir/reports
+set sdc constraints/kampar_edt.func.sdc
+read_db $top_dir/4_1_cts.odb
+kit_refuse_design
+kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
+top_timing $sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The same fifth of every layer is held back as at placement. The spine does
+# not fit with the larger reserves on Metal2 and Metal3 that speed up
+# detailed routing elsewhere.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+foreach layer {Metal2 Metal3 Metal4 Metal5} {
+  set_global_routing_layer_adjustment $layer 0.2
+}
+
+# The partitions' abstract carries no antenna values, so the wires that the
+# top adds to their pins are unchecked. A diode goes beside every partition
+# input, just outside its edge, and beside every gate that a partition
+# drives. A diode already on the net within 10 um counts.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diode_count 0
+
+proc has_diode {net x y} {
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] eq $::diode_master} {
+      lassign [[$iterm getInst] getLocation] diode_x diode_y
+      if {abs($diode_x - $x) + abs($diode_y - $y) < 10 * $::dbu} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc add_diode {net x y} {
+  set name antenna_edge_$::diode_count
+  while {[$::block findInst $name] ne "NULL"} {
+    incr ::diode_count
+    set name antenna_edge_$::diode_count
+  }
+  set diode [odb::dbInst_create $::block $::diode_master $name]
+  $diode setLocation [expr {int($x)}] [expr {int($y)}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr ::diode_count
+}
+
+proc protect_partition_edges {} {
+  set added 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne "kampar_engine"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isInputSignal]} {
+        # just outside the port edge, which faces a channel
+        if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+          set y [expr {[$box yMin] - 4 * $::dbu}]
+        } else {
+          set y [expr {[$box yMax] + $::dbu}]
+        }
+        if {![has_diode $net $x $y]} {
+          add_diode $net $x $y
+          incr added
+        }
+      } elseif {[$iterm isOutputSignal]} {
+        foreach load [$net getITerms] {
+          set load_inst [$load getInst]
+          set load_master [$load_inst getMaster]
+          if {[$load isOutputSignal] || [$load_master isBlock] || $load_master eq $::diode_master} {
+            continue
+          }
+          lassign [$load_inst getLocation] load_x load_y
+          if {![has_diode $net $load_x $load_y]} {
+            add_diode $net $load_x $load_y
+            incr added
+          }
+        }
+      }
+    }
+  }
+  global_connect
+  detailed_placement -max_displacement {1000 600}
+  return $added
+}
+
+puts "grt: [protect_partition_edges] diodes at the partitions' edges"
+check_placement -verbose
+
+# first route, then repair on its parasitics
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+global_route -start_incremental
+repair_design -max_wire_length 1200 -slew_margin 20 -cap_margin 20
+
+# Buffers that repair put over a partition are up to 340 um from the nearest
+# row, beyond the reach of the legalizer that timing repair runs inside
+# (DPL-0036), so they are legalized first.
+detailed_placement -max_displacement {1000 600}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0.05
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 0.03
+top_repair_macro_slew RM_IHPSG13_1P_512x64_c2_bm_bist 0.55
+global_connect
+# buffers that repair put over a partition are 340 um from the nearest row
+detailed_placement -max_displacement {1000 600}
+global_route -end_incremental -allow_congestion
+
+# repair buffers on the partitions' nets get their diodes, and the repaired
+# netlist is routed again from the start
+puts "grt: [protect_partition_edges] diodes after repair"
+utl::teeStringBegin
+global_route -congestion_iterations 30 -allow_congestion -verbose \
+  -congestion_report_file $reports/5_1_grt_congestion.rpt
+set route_log [utl::teeStringEnd]
+
+# antennas of the top's own nets
+# A margin of 10% left 126 nets over the rule after detailed routing, and
+# each round of repair there costs a full route of the die (25 to 35 min).
+repair_antennas -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/5_1_grt_antennas.rpt
+flow_check_supply
+flow_check_macros
+
+# report
+# The router writes its congestion report only where cells overflow, so the
+# total is read from its summary table.
+if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $route_log -> overflow]} {
+  error "grt: the router printed no congestion summary"
+}
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+flow_check_constrained $reports/5_1_grt_check_setup.rpt
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout cap slew} \
+  -format full_clock_expanded > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+top_report_stage global_route
+set slow [sta::find_scene slow]
+set fast [sta::find_scene fast]
+puts [format "grt: slow corner setup WNS %.3f ns, TNS %.3f ns (scan_en and test_mode free)" \
+  [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
+  [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+puts [format "grt: fast corner hold WNS %.3f ns, TNS %.3f ns" \
+  [expr {1e9 * [sta::worst_slack_scene $fast min]}] \
+  [expr {1e9 * [sta::total_negative_slack_scene_cmd $fast min]}]]
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+puts [format "grt: functional mode, slow corner setup WNS %.3f ns, TNS %.3f ns" \
+  [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
+  [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+unset_case_analysis [get_ports {test_mode scan_en}]
+puts "grt: total overflow $overflow"
+
+write_guides $top_dir/5_1_grt.guide
+write_db $top_dir/5_1_grt.odb
+if {$overflow > 0} {
+  error "grt: total overflow $overflow, see $reports/5_1_grt_congestion.rpt"
+}
