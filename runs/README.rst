@@ -34,5 +34,11 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         partition views
 2026-12-22-top-2               kampar_edt     global route    +0.123     0         n/a    0          n/a   see record   ``e5b0ddc`` on the views of
                                                                                                                         engine-4
+2026-12-23-top-3               kampar_edt     detailed route  -0.198     -0.39     -0.076 0          0     see record   ``e843b42`` and the new tree,
+                                                                                                                        route and finish scripts
+2026-12-23-top-4               kampar_edt     global route    -1.556     -13.69    -0.323 0          n/a   see record   rebuilt on release 3, route
+                                                                                                                        stopped unconverged
+2026-12-23-top-5               kampar_edt     sign-off run    -0.686     -14.61    -0.239 n/a        0     see record   ``cbb94a0``, routed database
+                                                                                                                        of top-3 to GDS
 2026-12-22-bench-1             kampar_edt     RTL bench       n/a        n/a       n/a    n/a        n/a   n/a          ``d8ad71a``
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

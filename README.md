@@ -11,87 +11,121 @@ partition `kampar_engine` four times. Each engine builds the lower envelope of
 parabolas along a line with a double-buffered stack in two
 `RM_IHPSG13_2P_256x32_c2_bm_bist`.
 
-![kampar_edt placed](doc/images/kampar_edt_place.png)
+![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The placed top (run 2026-12-22-top-2): engines 0 and 1 in the north row, 2 and
-3 mirrored in the south row, the eight buffer macros back to back in two rows
-split by the 240 um spine.
+The routed top (run 2026-12-23-top-5): engines 0 and 1 in the north row, 2
+and 3 mirrored in the south row, the eight buffer macros back to back in two
+rows split by the 240 um spine, the port logic in the channels and strips.
+
+![kampar_engine routed](doc/images/kampar_engine_route.png)
+
+The routed partition (run 2026-12-23-engine-9): the two stack macros face to
+face around their pin channel along the north edge, the build loop and FIFOs
+between them and the tile-buffer port on the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed on their designed
-floorplans at 8.47 ns. The partition is also routed, with a GDS, an abstract
-and a timing view per corner, and its first whole sign-off run passes DRC and
-LVS but misses setup by 0.64 ns. The top's clock
-tree and routing, the top's GDS and the whole `signoff run` are still open.
+The design is **not signed off**. The partition `kampar_engine` gives
+SIGNOFF PASS. The top `kampar_edt` is routed to GDS and its first whole
+`signoff run` fails on setup, hold, clock port skew, slew and capacitance,
+one antenna net and its structure list; LVS, equivalence, IR drop, the grid
+and the gate-level runs pass there. Every miss stands in `signoff/pending`.
+
+The RTL is frozen at `0c6de54` (see RTL freeze below).
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | 2026-12-22-bench-1 | `d8ad71a` | met in RTL simulation |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS -0.640 ns at sign-off (flow's own extraction -0.406, placement -0.231) | 2026-12-22-engine-5 | `e5b0ddc` | open: 0.64 ns short |
-| Hold, partition, fast corner | 0 | +0.020 ns at sign-off | 2026-12-22-engine-5 | `e5b0ddc` | met |
-| Static IR drop, partition | 1.5% | within the limit (sign-off ir passes) | 2026-12-22-engine-5 | `e5b0ddc` | met |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.123 ns at placement, on the routed partition's view | 2026-12-22-top-2 | `e5b0ddc` | open: no tree, no routing |
-| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast, before hold repair | 2026-12-22-top-2 | `e5b0ddc` | open: hold repair at the tree |
-| Hold, top, fast corner | 0 | not run | | | open |
-| Partition utilization (cells and macros over core) | 56% | 58% routed (54.7% at placement) | 2026-12-22-engine-4 | `91883bf` | open: 2 points over |
-| Plain channel between partitions | 30 um | 22.56 um | 2026-12-22-top-2 | `e5b0ddc` | met in floorplan |
-| Spine at first global route (review R2) | no overflow | 0 overflowing cells (mean use 90.7% at top-1) | 2026-12-22-top-2 | `e5b0ddc` | met, thin margin |
-| Static IR drop per rail, top (1.5% per level) | 3% | not run | | | open |
-| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,757 synthesized, 20,011 placed | 2026-12-22-engine-3 | `21c6f6c` | within the ceiling |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,159 synthesized, 16,724 placed | 2026-12-22-top-2 | `e5b0ddc` | within the ceiling |
+| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage among them) | 2026-12-23-engine-9 | `d3451f3` | met |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.031 ns at sign-off | 2026-12-23-engine-9 | `d3451f3` | met, thin margin |
+| Hold, partition, fast corner | 0 | +0.032 ns at sign-off | 2026-12-23-engine-9 | `d3451f3` | met |
+| Static IR drop, partition | 1.5% | 0.08% (sign-off ir) | 2026-12-23-engine-9 | `d3451f3` | met |
+| Partition utilization (cells and macros over core) | 56% | 58% routed | 2026-12-23-engine-9 | `d3451f3` | open: 2 points over, outline at 56% declared below |
+| `signoff run` whole, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, levels, equivalence, IR, grid, gate-level runs, mutants, coverage among them); structure, clocks, electrical, record fail, antenna and slack open | 2026-12-23-top-5 | `cbb94a0` | open, misses in `signoff/pending` |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS -0.686 ns at sign-off (`bist_buffer_valid` to a buffer macro input), output -0.067 ns at `scan_out[8]` | 2026-12-23-top-5 | `cbb94a0` | open |
+| Hold, top | 0 | -0.239 ns fast, -0.186 ns typical, -0.129 ns slow at sign-off | 2026-12-23-top-5 | `cbb94a0` | open |
+| Flat timing across both levels | 0 | setup -0.686 ns slow, hold -0.280 ns fast (-0.041 ns against the top's own), -0.393 ns slow (`make report`) | top-5 with engine-9 | `cbb94a0` | open |
+| Port skew at the top's port registers | 0.5 ns | 0.886 ns slow | 2026-12-23-top-5 | `cbb94a0` | open |
+| Clock arrival over both levels, `clk`, slow | report only | 1.825 to 4.267 ns; top mean 2.851, partitions' means 3.430 to 3.897 (`make report`) | top-5 with engine-9 | `cbb94a0` | no limit set |
+| Antenna, top | 0 nets | 1 net, ratio 231 against 200 | 2026-12-23-top-5 | `cbb94a0` | open |
+| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast at placement | 2026-12-22-top-2 | `e5b0ddc` | open: not measured on the routed top |
+| Static IR drop per rail, both levels summed | 3% | 0.301% VDD, 0.281% VSS (`make report`) | top-5 with engine-9 | `cbb94a0` | met |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,160 synthesized (with the four partitions as cells), 21,088 routed | 2026-12-23-top-5 | `cbb94a0` | within the ceiling |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make report-latency`, bench of engine-9 | `0c6de54` | met in RTL simulation |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make report-latency` | `0c6de54` | met in RTL simulation |
+| Coverage, lines and branches | 90% | top 98.4% and 98.0%, partition 97.8% and 97.5% | CI (`function-top`, `function-engine`) | `0c6de54` | met |
+| Plain channel between partitions | 30 um | 22.56 um (`make report` on the routed top) | top-5 | `cbb94a0` | met |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized, 21,451 placed and routed | 2026-12-23-engine-9 | `d3451f3` | within the ceiling |
 | Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
-| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF FAIL: 24 checks pass (DRC, LVS, IR, equivalence among them); slack, electrical, gatesim, structure, record miss | 2026-12-22-engine-5 | `e5b0ddc` | open, misses in `signoff/pending` |
-| `signoff run` whole, top | SIGNOFF PASS | not run | | | open |
 
 Closed: the specification, the review table (R1 to R12), the reference model,
-the full-size RTL with `FifoDepth` fixed at 8, the self-checking testbench
-(`signoff run --only lock,design,bench,mutants`: bench 14 of 14 runs, mutants
-pass both draws), the directed latency test, constraints of both levels and
-modes (`--early` passes on both), the partition routed to GDS with no overflow,
-no router DRC and no antenna violation, the kit set-up that refuses the withdrawn
-`RM_IHPSG13_1P_1024x64_c2_bm_bist`, and the flow through placement at both
-levels, with the scan-shift simulation through all eight stitched chains and
-the four-state reset simulation.
+the full-size RTL, frozen; the self-checking testbench with the gate-level
+runs of both levels; the directed latency test; constraints of both levels
+and modes; the partition signed off; the top routed to GDS with LVS,
+equivalence, IR drop and the grid passing at sign-off; `make signoff` and
+the hand-off views.
 
-Open: the partition's last 0.64 ns of setup (stack macro read data into the
-build loop's spare entry), its four slew misses, and its gate-level runs, which
-fail on an RTL assertion checked before the synchronized reset has acted,
-and its 2 points of utilization over 56%; the top's clock tree, hold repair, routing, antennas, fill and GDS; the kit's DRC and
-LVS decks on the top's GDS; the top's sign-off run, flat timing and the
-IR-drop, skew and channel scripts; RTL freeze and the outlines as goals. The mutant survivors below still want
-better tests.
+Open: the top's setup, hold and port skew, its slew and capacitance misses
+and one antenna net, all for a repair on extracted parasitics after routing
+at the top; flat timing (the same paths); the partition's 2 points of
+utilization over 56%; the clk to axi_clk paths on the routed top. The top's
+routed database is top-3's, finished in top-5, because the rebuild of top-4
+did not converge in detailed routing; `make top-finish` at `cbb94a0` runs
+top-4's scripts and has not been seen to complete.
 
-| Mutant survivor | Why no top-level run catches it yet |
+
+### RTL freeze
+
+The RTL is frozen at commit `0c6de54` (run record 2026-12-23-freeze). Any
+later RTL change needs a reason from a report, a review or a failing test.
+The outlines that join the limits as goals:
+
+| Level | Outline now (die) | Outline at the goal (die) | Basis |
+|---|---|---|---|
+| `kampar_engine` | 1,368.48 x 684.18 um, 58% | 1,391.04 x 695.52 um, core 2,866 sites x 180 rows, 56.2% | design area 526,313 um2 of engine-9 at 56%, 2:1 |
+| `kampar_edt` | 3,487.68 x 2,324.70 um | 3,487.68 x 2,324.70 um | 3:2, width set by the buffer macro rows and spine |
+
+The present build keeps the 1,368.48 x 684.18 um partition. The goal
+outline narrows the channels beside the partition rows from 271.7 to 260.4 um.
+
+### Mutant survivors
+
+| Mutant survivor | Why no run catches it |
 |---|---|
-| `kampar_request_queue` write index of engine 0 | write skid entries never fill: writes always win the macro, so only the unit bench in `tests/top` reaches them |
+| `kampar_request_queue` write index of engine 0 | write skid entries never fill at the top: writes always win the macro in the row pass and the engines run in lockstep in the column pass (a probe counted 0 skid writes) |
 | `kampar_engine_pack` lane bit of engine 3 in the column pass | the top merges lane `e` from engine `e` only, so the other lanes are not observable |
 | `kampar_engine_bist` port B enable held on | extra reads that no output uses |
 | `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
-| `kampar_engine_fill` ready term, fill head reset, build height compare | not yet analysed |
-| five of the partition's own draw (engine-5): divider drop index, write FIFO entry gate, read address launch, fill word completion, BIST read valid | not yet analysed |
+| `kampar_engine_fill` ready term | the fill sweep never waits for data (a probe counted 0 waits) |
+| `kampar_engine_fill` head reset | `fill_begin` clears the head before any use |
+| `kampar_engine_build` height compare | it lies in the `moves` branch, which no probe reached; sign-off proved another mutant of that branch equivalent |
+| partition draw: divider drop index | the divider returns results in order, so a newer result overwrites a stale one before use (reasoning, no proof) |
+
+The partition's own bench (`tests/engine`, run by sign-off as its extra
+bench) catches the other three survivors of the partition's draw (write FIFO
+entry gate, read address launch, fill word completion).
 
 Known weaknesses, found in the runs and not yet mended:
 
+- The partition's setup margin is +0.03 ns and depends on the route: the
+  build loop's registers spread over about 850 um along the stack macros'
+  edge, and 35 registers are clocked about 0.1 ns late to meet setup
+  (engine-9). A placement region for the build loop has not been tried.
+- The partition's global-route estimate reads about 0.5 ns worse than its
+  extraction; the cause was not found, so repair at global route adds area.
+- The `moves` branch of `kampar_engine_build` is unreachable (four uncovered
+  branches), and the divider's drop logic looks redundant.
 - About 820 nets cross the macro rows against the plan's 410, mostly the
-  eight-way read broadcast built as one OR tree. The spine routes globally
-  without overflow, but at 90.7% mean use (top-1).
+  eight-way read broadcast built as one OR tree (top-1).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
-- The ingest and BIST port registers sit in the north channel, not under their
-  pins.
-- The partition places at 20,011 cells against an estimate of 14,000, at the
-  smallest allowed `FifoDepth`; the Booth multipliers and parallel-prefix adders
-  of the pop test and the repair buffers make the difference (engine-1, -3).
-- 26 to 27 of 30 mutants over all modules are caught, against a bar of 26.
+- The extra partition bench does not count at a release run.
 
 ## Layout
 
 | Level | Outline | Picture |
 |---|---|---|
-| `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
-| `kampar_engine` | 1,368.48 x 684.18 um (2:1) | [placement](doc/images/kampar_engine_place.png) |
+| `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [routed](doc/images/kampar_edt_route.png), [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
+| `kampar_engine` | 1,368.48 x 684.18 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
 
 The pictures are copied from the flow's reports by `make pictures`.
 
@@ -107,14 +141,28 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 It runs the model's test, the kit test, the directed latency test, the
-four-state reset simulation, `signoff run --only lock,design,bench` on both
-levels with mutants on the top, the partition's flow through global placement
-with the floorplan and scan target check, `signoff run --early` on both
-levels, and the partition's placement with the scan-shift simulation.
+four-state reset simulation, `signoff run --only
+lock,design,bench,mutants,coverage` on both levels, the partition's flow
+through global placement with the floorplan and scan target check, `signoff
+run --early` on both levels, and the partition's placement with the
+scan-shift simulation. It took 15 min 50 s on a clean clone of `d3451f3`.
 
-Other targets: `make place-engine`, `make views-engine` (the partition to GDS,
-abstract and timing views), `make top-place`, `make top-global-route`,
-`make report-interclock`, `make test-scan-top`, `make pictures`.
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+whole `signoff run` on each (the partition first, since the top's levels
+check reads its run), the project's own reports and the hand-off views. It
+runs every step and fails at the end if any step failed. Its parts:
+
+| Target | Result |
+|---|---|
+| `make views-engine` | partition to GDS (`build/kampar_engine/6_final.gds`), abstract and one timing view per corner |
+| `make top-finish` | top to GDS (`build/kampar_edt/6_final.gds`) on a copy of the partition's views |
+| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time, in `build/report` |
+| `make test-report` | each own report fed a bad input, expecting its failure |
+| `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, with `MANIFEST.sha256` |
+| `make pictures` | the layout pictures in `doc/images` |
+
+Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
+`make report-interclock`, `make test-scan-top`.
 
 ## Documents
 
