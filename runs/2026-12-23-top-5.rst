@@ -90,3 +90,15 @@ view. Not run: any ECO on this database.
 
 Stage times: finish 25 s, GDS 4 s, sign-off 25 min 37 s (8 jobs), of it DRC
 26 min.
+
+Hand-off views
+--------------
+
+The top's abstract and its Liberty for each corner were written from this
+database by ``flow/handoff/abstract.tcl`` and ``flow/handoff/views.tcl``, one
+corner a session, with the commands of ``make handoff`` run by hand, since
+``make handoff`` would first rebuild the top with top-4's scripts. The views
+time the top as sign-off does (slow setup -0.69 ns, fast hold -0.23 ns). The
+first try stopped on the timer's accepted ``axi_clk`` warning (STA-1062),
+so the views now read the constraints as the top's flow does, and hold the
+scan controls at 0 as the functional constraints give them.

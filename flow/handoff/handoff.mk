@@ -12,7 +12,7 @@ handoff: views-engine top-finish
 	  $(OPENROAD_TOP) flow/handoff/abstract.tcl
 	@for corner in slow typ fast; do \
 	  flow/common/stage.sh handoff-views-$$corner $(HANDOFF)/logs/views_$$corner.log --out $(HANDOFF)/kampar_edt_$$corner.lib \
-	    flow/common/kit.tcl flow/common/checks.tcl flow/handoff/views.tcl constraints/kampar_edt.func.sdc \
+	    flow/common/kit.tcl flow/common/checks.tcl flow/top/constraints.tcl flow/handoff/views.tcl constraints/kampar_edt.func.sdc \
 	    $(HANDOFF_TOP)/6_final.odb $(HANDOFF_TOP)/6_final.spef $(HANDOFF_TOP)/6_final_slow.spef \
 	    $(HANDOFF_TOP)/6_final_fast.spef $(ENGINE)/kampar_engine_$$corner.lib -- \
 	    env VIEW_CORNER=$$corner $(OPENROAD_TOP) flow/handoff/views.tcl || exit 1; \

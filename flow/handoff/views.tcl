@@ -29,9 +29,11 @@ set channel [open $views_sdc w]
 puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $channel
 
-set ::clock_tree_built 1
-flow_read_sdc $views_sdc
-set_propagated_clock [all_clocks]
+source flow/top/constraints.tcl
+top_timing $views_sdc
+
+# functional mode, as the constraints give it; the flow frees scan controls
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 read_spef $spef($corner)
 
 report_worst_slack -max
