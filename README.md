@@ -61,8 +61,8 @@ Closed: the specification, the review table (R1 to R12), the reference model,
 the full-size RTL, frozen; the self-checking testbench with the gate-level
 runs of both levels; the directed latency test; constraints of both levels
 and modes; the partition signed off; the top routed to GDS with LVS,
-equivalence, IR drop and the grid passing at sign-off; `make signoff` and
-the hand-off views.
+equivalence, IR drop and the grid passing at sign-off; the hand-off views
+written from that database.
 
 Open: the top's setup, hold and port skew, its slew and capacitance misses
 and one antenna net, all for a repair on extracted parasitics after routing
@@ -70,8 +70,9 @@ at the top; flat timing (the same paths); the partition's 2 points of
 utilization over 56%; the clk to axi_clk paths on the routed top. The top's
 routed database is top-3's, finished in top-5, because the rebuild of top-4
 did not converge in detailed routing; `make top-finish` at `cbb94a0` runs
-top-4's scripts and has not been seen to complete.
-
+top-4's scripts and has not been seen to complete, so `make signoff` has not
+run end to end either. A trial of the partition at the 56% outline
+(engine-10) came within 3 ps of setup.
 
 ### RTL freeze
 
@@ -119,6 +120,11 @@ Known weaknesses, found in the runs and not yet mended:
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
+- Each antenna round after the top's detailed route reroutes most of the die
+  (126, 8, 2 and 1 nets in turn at top-3, 78 minutes in all), and top-4's
+  detailed route held 5 to 8 router markers from its 19th iteration on.
+- The partitions' scan outputs of the south row cross the die to north-edge
+  pins with half a period of budget (top-4).
 
 ## Layout
 
