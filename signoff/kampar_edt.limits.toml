@@ -79,3 +79,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_window_cycles"
 max = 28000
+
+# 3:2 top outline (3,487.68 x 2,324.70 um) around partitions at 56%, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 8108000

@@ -25,3 +25,8 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline at 56% partition utilization on a 2:1 die (1,391.04 x 695.52 um), fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 967500
