@@ -174,5 +174,7 @@ Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
 
 The documents are in `doc/`, in reStructuredText: the Kampar-EDT plan (the
 specification, with the floorplan and clocking), the Kampar-EDT interface
-(ports, protocols and registers) and the design review table. `runs/` holds
+(ports, protocols and registers), the design review table, the
+[integration notes](doc/integration.rst) for chip integration and the
+[rebank note](doc/rebank_note.rst). `runs/` holds
 the run table and a record of each run that decided something.
