@@ -8,6 +8,7 @@
     "rtl/kampar_clock_gate.sv",
     "rtl/kampar_edt.sv",
     "rtl/kampar_ingest.sv",
+    "rtl/kampar_keep_buffer.sv",
     "rtl/kampar_output_packer.sv",
     "rtl/kampar_request_queue.sv",
     "rtl/kampar_reset_sync.sv",

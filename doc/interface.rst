@@ -155,18 +155,18 @@ ignored. A write changes only the bytes whose strobe is set. When a read and a
 write are both pending in the same cycle the write is done first, and the read
 returns the value after it. Bits that the table below does not name read 0.
 
-======= ================ ==== ============ ==========================================
-Offset  Name             Type Reset        Contents
-======= ================ ==== ============ ==========================================
-0x000   ``ID``           RO   0x4B454454   block identifier ("KEDT")
-0x004   ``CTRL``         RW   0x00000001   bit 0 ``ENABLE``
-0x008   ``STATUS``       RO   see below    bit 0 ``BUSY``, bits 3:1 ``PHASE``,
-                                           bit 4 ``BIST_READY``, bit 5 ``CORE_RESET``
-0x00C   ``WINDOW_CYCLES`` RO  0            bits 23:0, window time of the last window,
-                                           saturating at 0xFFFFFF
-0x010   ``WINDOW_COUNT`` RO   0            bits 15:0, windows completed, wrapping
-0x014   ``ERROR``        W1C  0            bit 0 ``LAST_EARLY``, bit 1 ``LAST_MISSING``
-======= ================ ==== ============ ==========================================
+======= ================= ==== ============ ==========================================
+Offset  Name              Type Reset        Contents
+======= ================= ==== ============ ==========================================
+0x000   ``ID``            RO   0x4B454454   block identifier ("KEDT")
+0x004   ``CTRL``          RW   0x00000001   bit 0 ``ENABLE``
+0x008   ``STATUS``        RO   see below    bit 0 ``BUSY``, bits 3:1 ``PHASE``,
+                                            bit 4 ``BIST_READY``, bit 5 ``CORE_RESET``
+0x00C   ``WINDOW_CYCLES`` RO   0            bits 23:0, window time of the last window,
+                                            saturating at 0xFFFFFF
+0x010   ``WINDOW_COUNT``  RO   0            bits 15:0, windows completed, wrapping
+0x014   ``ERROR``         W1C  0            bit 0 ``LAST_EARLY``, bit 1 ``LAST_MISSING``
+======= ================= ==== ============ ==========================================
 
 ``CTRL.ENABLE`` at 1 lets the sequencer start windows. At 0 the window in
 progress completes and no other starts. During an AXI reset the core keeps
@@ -352,7 +352,9 @@ in order.
 Read data returns in request order on ``rd_data_valid`` and ``rd_data``, and the
 engine takes every word; it launches a request only when its read FIFO has a
 free entry that no outstanding request has claimed. A request launched at edge
-0 without contention is captured by the engine at edge 4, in both passes.
+0 without contention is captured by the engine at edge 4, in both passes. In
+the row pass every lane of ``rd_data`` holds the word read. In the column pass
+only lane ``e`` (``engine_id``) does, and the other lanes have no defined value.
 
 Between transfers the engine holds ``rd_req_addr``, ``wr_addr``, ``wr_data`` and
 ``wr_lanes`` at their last values. Lanes of ``wr_data`` outside ``wr_lanes``
@@ -365,8 +367,9 @@ Where requests meet
 Requests                                         Outcome
 ================================================ ===================================
 write and read on one buffer macro in one cycle  write first, read one cycle later
-column-pass reads of the four engines            one read, broadcast, once all four
-                                                 engines have requested the word
+column-pass reads of the four engines            one read, once all four engines
+                                                 have requested the word, lane
+                                                 ``e`` to engine ``e``
 column-pass writes of the four engines           one full-word write, once all
                                                  four lanes are present
 BIST access and a running window                 cannot meet, BIST owns the macros

@@ -23,10 +23,12 @@ Unit                      Level     Function
 ``kampar_ingest``         top       accepts the edge stream and writes the two
                                     words of each beat into one bank
 ``kampar_tile_buffer``    top       eight 512x64 macros, their read-data
-                                    registers and the bank mux
+                                    registers and the read words of each bank
+                                    and macro row
 ``kampar_bank_arbiter``   top       request and write registers with their skid
-                                    entries, merging of column-pass traffic, one
-                                    access per macro per cycle
+                                    entries, merging of column-pass traffic, the
+                                    write word of each macro row, the BIST
+                                    request stage, one access per macro per cycle
 ``kampar_sequencer``      top       window phases, pass starts, window cycle count
                                     and the window event
 ``kampar_output_packer``  top       reads the finished window in raster order and
@@ -41,7 +43,8 @@ Unit                      Level     Function
 
 SRAMs, clock gates and reset synchronizers are instantiated only through the
 wrappers ``kampar_sram_512x64``, ``kampar_sram_256x32``, ``kampar_clock_gate``
-and ``kampar_reset_sync``. The sizing parameter ``FifoDepth`` lives in the
+and ``kampar_reset_sync``, and the buffers that hold nets through synthesis
+through ``kampar_keep_buffer``. The sizing parameter ``FifoDepth`` lives in the
 package ``kampar_pkg``, so the partition is instantiated without parameter
 overrides. Each engine reads its index from ``engine_id``, which is tied at the
 top.
@@ -233,8 +236,8 @@ a read and a write on one macro never changes data.
 * A write and a read on one macro in one cycle: the write is served and the read
   one cycle later.
 * Column-pass reads: the four engines issue the same sequence in lockstep. One
-  read is issued when all four have requested the word, and the word is
-  broadcast. Each engine takes its own lane.
+  read is issued when all four have requested the word, and each engine
+  receives its own lane of it.
 * Column-pass writes: the four lanes of one word are merged into one full-word
   write once all four are present.
 * At a column-pass group boundary the read-ahead of group g + 1 can meet the
@@ -245,6 +248,53 @@ a read and a write on one macro never changes data.
 * In the row pass the read of row ``y + 4`` and the write-back of row y can meet
   on one macro of bank b. The write goes first and the engine's FIFOs absorb the
   stall.
+
+Words by macro row
+~~~~~~~~~~~~~~~~~~
+
+Only the spine joins the two macro rows (Floorplan), so read data is merged and
+write data is chosen beside each row, and only what the other half uses
+crosses. The read-data registers of one bank are merged into a bank word, and
+those of one macro row into a row word (north: banks 0 and 1, south: banks 2
+and 3). A merge is an OR of the registers gated by their returns. This is
+exact because at most one macro of a bank returns data in a cycle, and a
+column-pass, DRAIN or BIST read is the only return of its cycle.
+
+======================== ===================================================
+Consumer                 Read data
+======================== ===================================================
+engine e, lane e         own bank word in the row pass, north row word OR
+                         south row word in the column pass
+engine e, other lanes    own bank word, used in the row pass only
+output packer            north row word OR south row word
+BIST port                north row word OR south row word
+======================== ===================================================
+
+Each row has a write word for each parity. It is the LOAD word, the BIST word
+or the column-pass merge, and a row-pass write takes its own engine's word
+instead. The north row takes LOAD words from the ingest, BIST data from the
+BIST request stage and lanes 2 and 3 of the merge from engines 2 and 3. The
+south row takes the first two and lanes 0 and 1 from the southbound bus, and
+lanes 2 and 3 from its own engines.
+
+The southbound bus is 64 data and 9 address bits, with each source gated by
+its own select: the LOAD beat while the ingest writes, lanes 0 and 1 of a
+merged column-pass write, and the BIST request stage. A LOAD pixel holds only
+its edge flag and orientation, so the two words of a beat cross as one. Byte i
+of the bus holds pixel i of the beat as on the edge stream, with bit 6 at 0,
+and the south row rebuilds the LOAD format from it.
+
+A BIST request to the buffer passes a request stage in the cycle after the
+BIST port's register. Each macro row has its own valid, slot and write flops
+beside it, which select its macros. The data and address are held once beside
+the north row and reach the south row on the southbound bus, on the same
+one-cycle path as its LOAD and column-pass data. No BIST port register drives a
+macro pin.
+
+The row words and the southbound bus pass through ``kampar_keep_buffer``, one
+kit buffer per bit. ABC cannot map a consumer across them, so no consumer is
+rebuilt from the other row's registers. The floorplan removes these buffers
+again before placement.
 
 Read path and latency
 ---------------------
@@ -260,20 +310,20 @@ Edge Stage                                                         Place
      macro select drive the macro pins with no register between
 2    macro captures address and enable                             macro
 3    read-data register at the macro pins, no logic before it      top channel
-4    bank mux and broadcast wire, captured by the read FIFO        partition
+4    bank or row word and its wire, captured by the read FIFO      partition
 ==== ============================================================= ============
 
 The macro's clock to output is 6.4 to 6.7 ns at the slow corner. With 5% OCV and
 0.25 ns of uncertainty that leaves about 1.2 ns of the 8.47 ns cycle for the
 wire and setup of the read-data register, which is why that register sits at
-the pins. The bank mux and the long wires to the engines get the whole next
+the pins. The row merge and the long wires to the engines get the whole next
 cycle. The path from the request register through arbitration to the macro
 pins also has one cycle and is checked at sign-off at the slow corner.
 
 Every accepted ``bist_valid`` follows the same stages. A buffer read accepted
-at edge t passes the BIST port register (t), the request register (t + 1), the
-macro (t + 2) and the read-data register (t + 3), and is loaded into the output
-register at t + 4. A stack read passes the BIST port register (t), the engine's
+at edge t passes the BIST port register (t), the BIST request stage of its
+macro row (t + 1), the macro (t + 2) and the read-data register (t + 3), and
+its row word is loaded into the output register at t + 4. A stack read passes the BIST port register (t), the engine's
 input flop (t + 1), the stack macro (t + 2) and the engine's output flop
 (t + 3), and reaches the same output register at t + 4. Both therefore appear
 at edge t + 5, which is the interface's ``BistReadLatency``.
@@ -582,8 +632,9 @@ Region                    Contents
 ========================= ==========================================================
 north row                 engines 0 (west) and 1 (east), R0, port edges facing
                           south, 30 um apart
-north channel, 260 um     bank 0 and 1 read-data registers, request, skid and write
-                          registers of engines 0 and 1, ingest write path
+north channel, 260 um     bank 0 and 1 read-data registers and the north row word,
+                          request, skid and write registers of engines 0 and 1,
+                          ingest write path, BIST request stage
 macro rows                north row banks 0 and 1 (even, odd, even, odd), MX, pins
                           facing north. South row banks 2 and 3, R0, pins facing
                           south. The rows stand back to back
@@ -611,7 +662,14 @@ Metal5 runs east-west, so nothing crosses a macro row vertically and all
 north-south traffic uses the spine on Metal2 and Metal4. At 0.48 um pitch the
 240-um spine has 500 tracks on each, 1,000 in all. Each engine's buses run
 straight from its port edge into its own channel, and the buses that cross are
-multiplexed by phase.
+shared by phase (Words by macro row).
+
+The table is the RTL's count, taken from its structure (run 2026-12-23-rtl-2).
+It counts the signals between the north half (north row, north channel,
+engines 0 and 1, the north strips and the spine's arbiter core and sequencer)
+and the south half, with clocks left out. The top's own scan chains are
+stitched after placement and are not counted. The count on a placed top will
+come from the channel report.
 
 .. list-table::
    :header-rows: 1
@@ -619,26 +677,45 @@ multiplexed by phase.
    * - Crossing the spine
      - Made of
      - Signals
-   * - southbound write bus (LOAD words for banks 2 and 3, column-pass lanes of
-       engines 0 and 1, BIST writes)
-     - 2 x 64 data, 9 address, 4 macro enables
-     - 141
-   * - southbound read broadcast from banks 0 and 1 (column pass, DRAIN)
-     - 64 data, valid
-     - 65
-   * - northbound read broadcast from banks 2 and 3 (column pass, BIST
-       read-back)
-     - 64 data, valid
-     - 65
+   * - southbound write bus (LOAD beat for banks 2 and 3, column-pass lanes of
+       engines 0 and 1, BIST data and address)
+     - 64 data, 9 address
+     - 73
+   * - southbound north row word (column pass, DRAIN)
+     - 64 data, column and DRAIN valid
+     - 66
+   * - northbound south row word (column pass, BIST read-back)
+     - 64 data, column and BIST valid
+     - 66
    * - northbound column-pass lanes of engines 2 and 3
      - 2 x 16 data, 2 valid
      - 34
-   * - arbiter and sequencer control, BIST control for engines 2 and 3, scan
-     -
-     - about 100 (estimate)
+   * - arbiter control to the south row and its queues
+     - pass, column read and write with their macros (9), LOAD valid and bank
+       (3), BIST valid, slot and write (4)
+     - 16
+   * - arbiter control from the south queues and the output packer
+     - 2 read valids, 2 write queues empty, packer read valid and address (13)
+     - 17
+   * - sequencer
+     - ``seq_start``, ``seq_pass``, drain start, ``seq_done`` of engines 2 and
+       3, drain end
+     - 6
+   * - BIST port and the stack macros of engines 2 and 3
+     - southbound enable, 2 valid, select, address, write and 32 data (46),
+       northbound 2 valid and 2 x 32 data (66)
+     - 112
+   * - scan, test mode and reset
+     - 8 scan inputs and 8 outputs of engines 2 and 3, ``scan_en``,
+       ``test_mode``, core reset
+     - 19
    * - total
      - of 1,000 tracks
-     - about 405, 40%
+     - 409, 41%
+
+The stack BIST data of engines 2 and 3 (112) is the largest item after the
+buffer's own buses. It runs register to register and is used only between
+windows.
 
 Power
 -----
@@ -701,7 +778,7 @@ and setup on the other.
    * - ``rd_data_valid``, ``rd_data``
      - in
      - wire to the read FIFO
-     - read-data register, bank mux, broadcast wire
+     - read-data register, row merge, wire
    * - ``rd_req_ready``, ``wr_ready``, ``seq_start``, ``seq_pass``, ``bist_*``
        inputs
      - in
@@ -721,8 +798,8 @@ takes a quarter of the period in shift.
 ====================================== ===== ======================================= ==========
 Ports                                  Dir   Top side, estimated                     Budget
 ====================================== ===== ======================================= ==========
-``rd_data_valid``, ``rd_data``         in    read-data register, 8:1 bank mux        5.0 ns
-                                             (1 ns), up to 1.7 mm of broadcast
+``rd_data_valid``, ``rd_data``         in    read-data register, row merge and       5.0 ns
+                                             lane OR (1 ns), up to 1.7 mm of wire
 ``rd_req_ready``, ``wr_ready``         in    skid-queue flops in the channel         2.5 ns
 ``rd_req_*``, ``wr_*``                 out   request or write register, about        2.0 ns
                                              0.5 mm of wire
@@ -784,7 +861,7 @@ Macro area grows from 1.06 to 1.20 mm2.
 
 Eight 64-bit read and write buses now meet the macro rows, which block Metal1 to
 Metal4. Only the spine lets them cross north to south. It is 240 um wide, and
-the crossing buses are multiplexed by phase (one southbound write bus, one read
-broadcast each way), so about 405 signals cross on 40% of its Metal2 and Metal4
-tracks. BIST uses the functional pins, so it adds no nets to the macros. The
+the crossing buses are shared by phase (one southbound write bus, one row word
+each way), so 409 signals cross on 41% of its Metal2 and Metal4 tracks
+(Spine crossing). BIST uses the functional pins, so it adds no nets to the macros. The
 spine's congestion is judged at the first global route of the top.

@@ -121,24 +121,136 @@ module kampar_bank_arbiter
     assign write_pop[bank] = column_write || row_write[bank];
   end
 
-  // write buses shared by ingest, bist and column-pass merge
-  logic [WordBits-1:0] column_write_data;
-  logic [1:0][WordBits-1:0] shared_data;
+  // bist request stage. Each row keeps its own valid, slot and write beside it, which
+  // select its macros. Data and address are kept once beside the north row and reach
+  // the south row on the southbound bus, so no bist port register drives a macro pin.
+  logic [1:0] bist_row_load;
+  logic [1:0] bist_row_valid;
+  logic [1:0][1:0] bist_row_slot;
+  logic [1:0] bist_row_write;
+  logic [1:0] bist_row_clk;
+  logic bist_stage_valid;
+  logic [BufferAddrBits-1:0] bist_stage_addr;
+  logic [WordBits-1:0] bist_stage_data;
+  logic bist_stage_clk;
 
-  for (genvar lane = 0; lane < LanesPerWord; lane++) begin : gen_lane
-    assign column_write_data[PixelBits*lane +: PixelBits] = write_head_data[lane][PixelBits*lane +: PixelBits];
+  for (genvar row = 0; row < 2; row++) begin : gen_bist_row
+    assign bist_row_load[row] = bist_valid && (bist_macro[2] == 1'(row));
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        bist_row_valid[row] <= 1'b0;
+      end else begin
+        bist_row_valid[row] <= bist_row_load[row];
+      end
+    end
+
+    kampar_clock_gate u_gate (
+      .clk(clk),
+      .enable(bist_row_load[row]),
+      .test_enable(scan_en),
+      .gated_clk(bist_row_clk[row])
+    );
+
+    always_ff @(posedge bist_row_clk[row]) begin
+      bist_row_slot[row] <= bist_macro[1:0];
+      bist_row_write[row] <= bist_write;
+    end
   end
 
-  always_comb begin
-    if (ingest_valid) begin
-      shared_data[0] = ingest_even_data;
-      shared_data[1] = ingest_odd_data;
-    end else if (bist_valid) begin
-      shared_data[0] = bist_data;
-      shared_data[1] = bist_data;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_stage_valid <= 1'b0;
     end else begin
-      shared_data[0] = column_write_data;
-      shared_data[1] = column_write_data;
+      bist_stage_valid <= bist_valid;
+    end
+  end
+
+  kampar_clock_gate u_bist_stage_gate (
+    .clk(clk),
+    .enable(bist_valid),
+    .test_enable(scan_en),
+    .gated_clk(bist_stage_clk)
+  );
+
+  always_ff @(posedge bist_stage_clk) begin
+    bist_stage_addr <= bist_addr;
+    bist_stage_data <= bist_data;
+  end
+
+  // southbound bus, shared by phase: a LOAD beat for banks 2 and 3, the column-pass lanes
+  // of engines 0 and 1, and bist requests
+  logic [WordBits-1:0] south_merge;
+  logic [BufferAddrBits-1:0] south_merge_addr;
+  logic [WordBits-1:0] south_data;
+  logic [BufferAddrBits-1:0] south_addr;
+  logic [2*PixelBits-1:0] north_lanes;
+
+  // a LOAD pixel holds only its edge flag and orientation, so a beat crosses as one word
+  function automatic logic [WordBits/2-1:0] load_pack(input logic [WordBits-1:0] word);
+    for (int pixel = 0; pixel < LanesPerWord; pixel++) begin
+      load_pack[8*pixel +: 8] = {word[PixelBits*pixel+15], 1'b0, word[PixelBits*pixel +: 6]};
+    end
+  endfunction
+
+  function automatic logic [WordBits-1:0] load_unpack(input logic [WordBits/2-1:0] half);
+    for (int pixel = 0; pixel < LanesPerWord; pixel++) begin
+      load_unpack[PixelBits*pixel +: PixelBits] = {half[8*pixel+7], 9'd0, half[8*pixel +: 6]};
+    end
+  endfunction
+
+  assign south_merge = ({WordBits{ingest_valid}} & {load_pack(ingest_odd_data), load_pack(ingest_even_data)})
+      | ({WordBits{column_write}} & {{(WordBits-2*PixelBits){1'b0}}, write_head_data[1][PixelBits +: PixelBits],
+          write_head_data[0][0 +: PixelBits]})
+      | ({WordBits{bist_stage_valid}} & bist_stage_data);
+
+  assign south_merge_addr = ({BufferAddrBits{ingest_valid}} & ingest_addr)
+      | ({BufferAddrBits{bist_stage_valid}} & bist_stage_addr);
+
+  // the south row takes these words from the bus alone
+  kampar_keep_buffer #(
+    .Width(WordBits)
+  ) u_south_data_keep (
+    .data_in(south_merge),
+    .data_out(south_data)
+  );
+
+  kampar_keep_buffer #(
+    .Width(BufferAddrBits)
+  ) u_south_addr_keep (
+    .data_in(south_merge_addr),
+    .data_out(south_addr)
+  );
+
+  // northbound, column-pass lanes of engines 2 and 3
+  assign north_lanes = {write_head_data[3][3*PixelBits +: PixelBits], write_head_data[2][2*PixelBits +: PixelBits]};
+
+  // write word of each row and parity, by phase; a row-pass write takes its own engine's word
+  logic [1:0] row_load;
+  logic [1:0][1:0][WordBits-1:0] load_word;
+  logic [1:0][WordBits-1:0] bist_word;
+  logic [1:0][WordBits-1:0] column_word;
+  logic [1:0][1:0][WordBits-1:0] row_data;
+
+  assign load_word[0][0] = ingest_even_data;
+  assign load_word[0][1] = ingest_odd_data;
+  assign load_word[1][0] = load_unpack(south_data[WordBits/2-1:0]);
+  assign load_word[1][1] = load_unpack(south_data[WordBits-1:WordBits/2]);
+
+  assign bist_word[0] = bist_stage_data;
+  assign bist_word[1] = south_data;
+
+  assign column_word[0] = {north_lanes, write_head_data[1][PixelBits +: PixelBits], write_head_data[0][0 +: PixelBits]};
+  assign column_word[1] = {write_head_data[3][3*PixelBits +: PixelBits], write_head_data[2][2*PixelBits +: PixelBits],
+      south_data[2*PixelBits-1:0]};
+
+  for (genvar row = 0; row < 2; row++) begin : gen_row_data
+    assign row_load[row] = ingest_valid && (ingest_bank[1] == 1'(row));
+
+    for (genvar parity = 0; parity < 2; parity++) begin : gen_parity
+      assign row_data[row][parity] = row_load[row] ? load_word[row][parity]
+          : bist_row_valid[row] ? bist_word[row]
+          : column_word[row];
     end
   end
 
@@ -164,6 +276,7 @@ module kampar_bank_arbiter
 
   for (genvar macro = 0; macro < BufferMacros; macro++) begin : gen_macro
     localparam int Bank = macro / 2;
+    localparam int Row = macro / 4;
     localparam logic Parity = 1'(macro % 2);
 
     logic [BufferAddrBits-1:0] write_macro_addr;
@@ -174,7 +287,7 @@ module kampar_bank_arbiter
     assign read_macro_addr = {read_head_addr[Bank][11:7], read_head_addr[Bank][4:1]};
 
     assign ingest_hit[macro] = ingest_valid && (ingest_bank == 2'(Bank));
-    assign bist_hit[macro] = bist_valid && (bist_macro == 3'(macro));
+    assign bist_hit[macro] = bist_row_valid[Row] && (bist_row_slot[Row] == 2'(macro % 4));
     assign packer_hit[macro] = packer_valid && ({packer_addr[6:5], packer_addr[0]} == 3'(macro));
     assign write_hit[macro] = (column_write && (column_write_macro == 3'(macro)))
         || (row_write[Bank] && (write_head_addr[Bank][0] == Parity));
@@ -183,20 +296,20 @@ module kampar_bank_arbiter
 
     assign macro_enable[macro] = ingest_hit[macro] || bist_hit[macro] || packer_hit[macro]
         || write_hit[macro] || read_hit[macro];
-    assign macro_write[macro] = ingest_hit[macro] || (bist_hit[macro] && bist_write) || write_hit[macro];
+    assign macro_write[macro] = ingest_hit[macro] || (bist_hit[macro] && bist_row_write[Row]) || write_hit[macro];
 
-    assign macro_addr[macro] = ({BufferAddrBits{ingest_hit[macro]}} & ingest_addr)
-        | ({BufferAddrBits{bist_hit[macro]}} & bist_addr)
+    assign macro_addr[macro] = ({BufferAddrBits{ingest_hit[macro]}} & (Row == 0 ? ingest_addr : south_addr))
+        | ({BufferAddrBits{bist_hit[macro]}} & (Row == 0 ? bist_stage_addr : south_addr))
         | ({BufferAddrBits{packer_hit[macro]}} & packer_macro_addr)
         | ({BufferAddrBits{write_hit[macro]}} & write_macro_addr)
         | ({BufferAddrBits{read_hit[macro]}} & read_macro_addr);
 
-    assign macro_din[macro] = row_write[Bank] ? write_head_data[Bank] : shared_data[Parity];
+    assign macro_din[macro] = row_write[Bank] ? write_head_data[Bank] : row_data[Row][Parity];
 
     assign read_column[macro] = read_hit[macro] && !row_pass;
     assign read_row[macro] = read_hit[macro] && row_pass;
     assign read_packer[macro] = packer_hit[macro];
-    assign read_bist[macro] = bist_hit[macro] && !bist_write;
+    assign read_bist[macro] = bist_hit[macro] && !bist_row_write[Row];
 
     logic [4:0] access;
 
@@ -227,7 +340,10 @@ module kampar_bank_arbiter
       !(write_head_valid[engine] && row_pass) || (write_head_addr[engine][6:5] == 2'(engine)));
   end
 
+  one_south_source: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+    $onehot0({ingest_valid, column_write, bist_stage_valid}));
+
   packer_never_waits: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-    !packer_valid || (!(|read_head_valid) && !(|write_head_valid) && !ingest_valid && !bist_valid));
+    !packer_valid || (!(|read_head_valid) && !(|write_head_valid) && !ingest_valid && !(|bist_row_valid)));
 
 endmodule

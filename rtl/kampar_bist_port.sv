@@ -52,8 +52,6 @@ module kampar_bist_port
   logic [Stages-1:0] buffer_stage;
   logic [Stages-1:0] engine_stage;
   logic [Stages-1:0][1:0] engine_index;
-  logic [WordBits-1:0] buffer_word;
-  logic buffer_word_clk;
 
   // ownership between windows
   assign ready_next = bist_request && bist_en && window_idle && axi_alive;
@@ -130,19 +128,9 @@ module kampar_bist_port
     end
   end
 
-  // buffer word: macro at t + 1, read-data register at t + 2, here at t + 3
-  kampar_clock_gate u_buffer_word_gate (
-    .clk(clk),
-    .enable(buffer_read_valid),
-    .test_enable(scan_en),
-    .gated_clk(buffer_word_clk)
-  );
-
-  always_ff @(posedge buffer_word_clk) begin
-    buffer_word <= buffer_read_data;
-  end
-
-  // stack word: engine samples at t + 1 and returns at t + 4
+  // both words arrive for t + 4: a buffer word from its row stage (t + 1), macro (t + 2)
+  // and read-data register (t + 3), a stack word from the engine's input flop, macro and
+  // output flop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_dout_valid <= 1'b0;
@@ -151,7 +139,7 @@ module kampar_bist_port
       bist_dout_valid <= read_stage[Stages-1];
       if (read_stage[Stages-1]) begin
         if (buffer_stage[Stages-1]) begin
-          bist_dout <= buffer_word;
+          bist_dout <= buffer_read_data;
         end else if (engine_stage[Stages-1]) begin
           bist_dout <= {{(WordBits-StackBits){1'b0}}, engine_bist_dout[engine_index[Stages-1]]};
         end else begin
@@ -172,7 +160,7 @@ module kampar_bist_port
   end
 
   buffer_returns: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-    buffer_read_valid == (read_stage[2] && buffer_stage[2]));
+    buffer_read_valid == (read_stage[Stages-1] && buffer_stage[Stages-1]));
 
   engine_returns: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
     !(read_stage[Stages-1] && engine_stage[Stages-1]) || engine_bist_dout_valid[engine_index[Stages-1]]);

@@ -123,8 +123,9 @@ module kampar_edt
   logic packer_read_valid;
   logic [AddrBits-1:0] packer_read_addr;
   logic packer_data_valid;
+  logic [WordBits-1:0] packer_data;
   logic bist_data_valid;
-  logic [WordBits-1:0] broadcast_data;
+  logic [WordBits-1:0] bist_data;
   logic [BufferMacros-1:0] macro_enable;
   logic [BufferMacros-1:0] macro_write;
   logic [BufferMacros-1:0][BufferAddrBits-1:0] macro_addr;
@@ -236,8 +237,9 @@ module kampar_edt
     .engine_data_valid(rd_data_valid),
     .engine_data(rd_data),
     .packer_data_valid(packer_data_valid),
+    .packer_data(packer_data),
     .bist_data_valid(bist_data_valid),
-    .broadcast_data(broadcast_data)
+    .bist_data(bist_data)
   );
 
   kampar_output_packer u_output_packer (
@@ -249,7 +251,7 @@ module kampar_edt
     .read_valid(packer_read_valid),
     .read_addr(packer_read_addr),
     .read_data_valid(packer_data_valid),
-    .read_data(broadcast_data),
+    .read_data(packer_data),
     .dist_valid(dist_valid),
     .dist_ready(dist_ready),
     .dist_data(dist_data),
@@ -278,7 +280,7 @@ module kampar_edt
     .buffer_write(bist_buffer_write),
     .buffer_data(bist_buffer_data),
     .buffer_read_valid(bist_data_valid),
-    .buffer_read_data(broadcast_data),
+    .buffer_read_data(bist_data),
     .engine_bist_en(engine_bist_en),
     .engine_bist_valid(engine_bist_valid),
     .engine_bist_sel(engine_bist_sel),

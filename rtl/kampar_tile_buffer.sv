@@ -20,8 +20,9 @@ module kampar_tile_buffer
   output logic [Banks-1:0]                            engine_data_valid,
   output logic [Banks-1:0][WordBits-1:0]              engine_data,
   output logic                                        packer_data_valid,
+  output logic [WordBits-1:0]                         packer_data,
   output logic                                        bist_data_valid,
-  output logic [WordBits-1:0]                         broadcast_data
+  output logic [WordBits-1:0]                         bist_data
 );
 
   logic [BufferMacros-1:0] pin_enable;
@@ -151,27 +152,66 @@ module kampar_tile_buffer
     end
   end
 
-  // broadcast bus for the column pass, drain and bist
-  logic [BufferMacros-1:0] broadcast_select;
+  // read words of each bank and each macro row
+  logic [BufferMacros-1:0] returned;
+  logic [Banks-1:0][WordBits-1:0] bank_word;
+  logic [1:0][WordBits-1:0] row_merge;
+  logic [WordBits-1:0] north_word;
+  logic [WordBits-1:0] south_word;
 
-  assign broadcast_select = column_returned | packer_returned | bist_returned;
+  assign returned = column_returned | row_returned | packer_returned | bist_returned;
 
-  always_comb begin
-    broadcast_data = '0;
-    for (int macro = 0; macro < BufferMacros; macro++) begin
-      broadcast_data = broadcast_data | (read_data[macro] & {WordBits{broadcast_select[macro]}});
+  for (genvar bank = 0; bank < Banks; bank++) begin : gen_bank
+    assign bank_word[bank] = (read_data[2*bank] & {WordBits{returned[2*bank]}})
+        | (read_data[2*bank+1] & {WordBits{returned[2*bank+1]}});
+  end
+
+  assign row_merge[0] = bank_word[0] | bank_word[1];
+  assign row_merge[1] = bank_word[2] | bank_word[3];
+
+  // a consumer in the other half sees a row through its row word alone
+  kampar_keep_buffer #(
+    .Width(WordBits)
+  ) u_north_keep (
+    .data_in(row_merge[0]),
+    .data_out(north_word)
+  );
+
+  kampar_keep_buffer #(
+    .Width(WordBits)
+  ) u_south_keep (
+    .data_in(row_merge[1]),
+    .data_out(south_word)
+  );
+
+  // Engine e uses only lane e in the column pass, so that lane alone merges both rows.
+  // Its other lanes come from its own bank, which is all it reads in the row pass.
+  logic [1:0] column_valid;
+
+  assign column_valid[0] = |column_returned[BufferMacros/2-1:0];
+  assign column_valid[1] = |column_returned[BufferMacros-1:BufferMacros/2];
+
+  for (genvar engine = 0; engine < Banks; engine++) begin : gen_engine
+    logic own_bank;
+
+    assign own_bank = row_returned[2*engine] || row_returned[2*engine+1];
+
+    for (genvar lane = 0; lane < LanesPerWord; lane++) begin : gen_lane
+      if (lane == engine) begin : gen_own
+        assign engine_data[engine][PixelBits*lane +: PixelBits] = own_bank
+            ? bank_word[engine][PixelBits*lane +: PixelBits]
+            : north_word[PixelBits*lane +: PixelBits] | south_word[PixelBits*lane +: PixelBits];
+      end else begin : gen_other
+        assign engine_data[engine][PixelBits*lane +: PixelBits] = bank_word[engine][PixelBits*lane +: PixelBits];
+      end
     end
+
+    assign engine_data_valid[engine] = (|column_valid) || own_bank;
   end
 
-  // row pass, engine b from its own bank
-  for (genvar bank = 0; bank < Banks; bank++) begin : gen_engine
-    assign engine_data[bank] = row_returned[2*bank] ? read_data[2*bank]
-        : row_returned[2*bank+1] ? read_data[2*bank+1]
-        : broadcast_data;
-
-    assign engine_data_valid[bank] = (|column_returned) || row_returned[2*bank] || row_returned[2*bank+1];
-  end
-
+  // output packer in the south channel, bist port in the north-west strip
+  assign packer_data = north_word | south_word;
+  assign bist_data = north_word | south_word;
   assign packer_data_valid = |packer_returned;
   assign bist_data_valid = |bist_returned;
 
@@ -185,7 +225,12 @@ module kampar_tile_buffer
     end
   end
 
+  for (genvar bank = 0; bank < Banks; bank++) begin : gen_bank_check
+    one_per_bank: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
+      !(returned[2*bank] && returned[2*bank+1]));
+  end
+
   one_broadcast: assert property (@(posedge clk) disable iff (!rst_n || !reset_applied)
-    (broadcast_select & (broadcast_select - 1'b1)) == '0);
+    !(|(column_returned | packer_returned | bist_returned)) || $onehot(returned));
 
 endmodule

@@ -174,10 +174,11 @@ module kampar_engine
         address = word_address(consumed);
         y = int'(address[11:5]);
         w = int'(address[4:0]);
+        // the column pass defines only the engine's own lane
         for (int lane = 0; lane < 4; lane++) begin
           logic [15:0] expected;
           expected = row ? column_pixel(4 * w + lane, y) : load_pixel(4 * w + lane, y);
-          if (word[16*lane +: 16] !== expected) begin
+          if ((row || lane == engine) && word[16*lane +: 16] !== expected) begin
             model_error($sformatf("engine %0d pass %0d: word y %0d w %0d lane %0d read %h expected %h", engine, row, y, w, lane, word[16*lane +: 16], expected));
           end
         end

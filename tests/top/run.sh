@@ -25,6 +25,7 @@ verilator --binary --timing --assert -j "$threads" \
   "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$rtl/kampar_pkg.sv" \
   "$rtl/kampar_clock_gate.sv" \
+  "$rtl/kampar_keep_buffer.sv" \
   "$rtl/kampar_reset_sync.sv" \
   "$rtl/kampar_sram_512x64.sv" \
   "$rtl/kampar_request_queue.sv" \
