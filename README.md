@@ -31,7 +31,8 @@ SIGNOFF PASS. The top `kampar_edt` is routed to GDS and its first whole
 one antenna net and its structure list; LVS, equivalence, IR drop, the grid
 and the gate-level runs pass there. Every miss stands in `signoff/pending`.
 
-The RTL is frozen at `0c6de54` (see RTL freeze below).
+The RTL is frozen at `0c6de54`, and the top's tile buffer, bank arbiter and
+BIST port changed after it (see RTL freeze below).
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
@@ -49,10 +50,10 @@ The RTL is frozen at `0c6de54` (see RTL freeze below).
 | Antenna, top | 0 nets | 1 net, ratio 231 against 200 | 2026-12-23-top-5 | `cbb94a0` | open |
 | clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast at placement | 2026-12-22-top-2 | `e5b0ddc` | open: not measured on the routed top |
 | Static IR drop per rail, both levels summed | 3% | 0.301% VDD, 0.281% VSS (`make report`) | top-5 with engine-9 | `cbb94a0` | met |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,160 synthesized (with the four partitions as cells), 21,088 routed | 2026-12-23-top-5 | `cbb94a0` | within the ceiling |
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make report-latency`, bench of engine-9 | `0c6de54` | met in RTL simulation |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make report-latency` | `0c6de54` | met in RTL simulation |
-| Coverage, lines and branches | 90% | top 98.4% and 98.0%, partition 97.8% and 97.5% | CI (`function-top`, `function-engine`) | `0c6de54` | met |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,450 synthesized at rtl-2 (the four partitions counted as cells, 216 buffers that the floorplan removes), 21,088 routed at top-5 before the change | rtl-2, top-5 | `7e70657`, `cbb94a0` | within the ceiling |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make test-latency`, rtl-2 | `7e70657` | met in RTL simulation |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make test-latency`, rtl-2 | `7e70657` | met in RTL simulation |
+| Coverage, lines and branches | 90% | top 98.4% and 98.0% (rtl-2), partition 97.8% and 97.5% | `function-top`, `function-engine` | `7e70657`, `0c6de54` | met |
 | Plain channel between partitions | 30 um | 22.56 um (`make report` on the routed top) | top-5 | `cbb94a0` | met |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized, 21,451 placed and routed | 2026-12-23-engine-9 | `d3451f3` | within the ceiling |
 | Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
@@ -72,12 +73,14 @@ routed database is top-3's, finished in top-5, because the rebuild of top-4
 did not converge in detailed routing; `make top-finish` at `cbb94a0` runs
 top-4's scripts and has not been seen to complete, so `make signoff` has not
 run end to end either. A trial of the partition at the 56% outline
-(engine-10) came within 3 ps of setup.
+(engine-10) came within 3 ps of setup. The routed database predates the RTL
+change of rtl-2, and the top has not been placed or routed on that RTL.
 
 ### RTL freeze
 
 The RTL is frozen at commit `0c6de54` (run record 2026-12-23-freeze). Any
 later RTL change needs a reason from a report, a review or a failing test.
+
 The outlines that join the limits as goals:
 
 | Level | Outline now (die) | Outline at the goal (die) | Basis |
@@ -87,6 +90,17 @@ The outlines that join the limits as goals:
 
 The present build keeps the 1,368.48 x 684.18 um partition. The goal
 outline narrows the channels beside the partition rows from 271.7 to 260.4 um.
+
+After the freeze the top's tile buffer, bank arbiter and BIST port changed,
+with the new wrapper `kampar_keep_buffer` (run record 2026-12-23-rtl-2,
+`7e70657`). Each macro row merges its own read data and only the row words
+cross the spine, the write data is chosen per row with one shared southbound
+bus, and BIST requests pass a stage beside the macro rows. The reasons are the
+crossing count of run top-1 (about 820 nets against the plan's 410), the
+detailed route of top-4, which did not converge, and the worst setup path of
+top-5 (`bist_buffer_valid` to `u_bank3_even` `A_DIN[40]`, -0.686 ns). The read
+latency, the window time and the BIST read latency are unchanged, and the
+partition's RTL is untouched.
 
 ### Mutant survivors
 
@@ -100,10 +114,13 @@ outline narrows the channels beside the partition rows from 271.7 to 260.4 um.
 | `kampar_engine_fill` head reset | `fill_begin` clears the head before any use |
 | `kampar_engine_build` height compare | it lies in the `moves` branch, which no probe reached; sign-off proved another mutant of that branch equivalent |
 | partition draw: divider drop index | the divider returns results in order, so a newer result overwrites a stale one before use (reasoning, no proof) |
+| `kampar_bank_arbiter` BIST row valid without reset | it lets a BIST access accepted in the cycle before a core reset reach its macro during the reset, and buffer contents are undefined after a core reset, so no test may expect either outcome |
 
 The partition's own bench (`tests/engine`, run by sign-off as its extra
 bench) catches the other three survivors of the partition's draw (write FIFO
-entry gate, read address launch, fill word completion).
+entry gate, read address launch, fill word completion). The top's draw changed
+with rtl-2: the `kampar_engine_bist` mutant is no longer drawn, and the BIST
+row valid is new.
 
 Known weaknesses, found in the runs and not yet mended:
 
@@ -115,8 +132,13 @@ Known weaknesses, found in the runs and not yet mended:
   extraction; the cause was not found, so repair at global route adds area.
 - The `moves` branch of `kampar_engine_build` is unreachable (four uncovered
   branches), and the divider's drop logic looks redundant.
-- About 820 nets cross the macro rows against the plan's 410, mostly the
-  eight-way read broadcast built as one OR tree (top-1).
+- About 820 nets crossed the macro rows at top-1 against the plan's 410,
+  mostly the eight-way read broadcast built as one OR tree. The RTL of rtl-2
+  merges per row and counts 409 by its structure, 112 of them the stack BIST
+  data of engines 2 and 3. No placed top has measured it yet.
+- rtl-2 adds two single-cycle paths across the spine that no placement has
+  timed: the south row's read-data registers to the BIST output register, and
+  the north channel's BIST stage to the south row's macro pins.
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
