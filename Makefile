@@ -153,7 +153,7 @@ function-engine:
 function-top:
 	signoff run signoff/kampar_edt.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/kampar_edt.function
 
-ci: test-model test-kit test-latency test-xprop function-engine function-top gpl-engine check-targets-engine \
+ci: test-model test-kit test-latency test-xprop prove-engine function-engine function-top gpl-engine check-targets-engine \
     early-engine early-top test-scan-engine
 
 # clk to axi_clk paths of the placed top, with the port skew in the uncertainty

@@ -41,4 +41,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-23-top-5               kampar_edt     sign-off run    -0.686     -14.61    -0.239 n/a        0     see record   ``cbb94a0``, routed database
                                                                                                                         of top-3 to GDS
 2026-12-22-bench-1             kampar_edt     RTL bench       n/a        n/a       n/a    n/a        n/a   n/a          ``d8ad71a``
+2026-12-23-mutants-1           kampar_engine  RTL proofs      n/a        n/a       n/a    n/a        n/a   n/a          ``879a87f``, proofs in
+                                                                                                                        ``tests/formal``
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -1,4 +1,4 @@
-.PHONY: test-scan-engine test-scan-top test-xprop
+.PHONY: test-scan-engine test-scan-top test-xprop prove-engine
 
 # scan shift through every chain, on the placed netlists
 test-scan-engine: place-engine
@@ -10,3 +10,7 @@ test-scan-top: top-place
 # no unknown control output after reset, on the rtl
 test-xprop:
 	tests/xprop/run.sh
+
+# the build's moves branch never taken, and its divider's drops unobservable
+prove-engine:
+	tests/formal/run.sh

@@ -98,8 +98,8 @@ outline narrows the channels beside the partition rows from 271.7 to 260.4 um.
 | `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
 | `kampar_engine_fill` ready term | the fill sweep never waits for data (a probe counted 0 waits) |
 | `kampar_engine_fill` head reset | `fill_begin` clears the head before any use |
-| `kampar_engine_build` height compare | it lies in the `moves` branch, which no probe reached; sign-off proved another mutant of that branch equivalent |
-| partition draw: divider drop index | the divider returns results in order, so a newer result overwrites a stale one before use (reasoning, no proof) |
+| `kampar_engine_build` height compare (top's draw, engine 0) | proved unreachable: the `moves` branch that holds it is never taken from reset, for any pop decisions and any read data, ports and stack contents (`make prove-engine`, task `branch`) |
+| partition draw: divider drop index | proved equivalent: the build's outputs stay the same when the divider leaves out the drops of any set of pops, and the mutant only leaves drops out, since a result in flight has an index within two of the stack depth (`make prove-engine`, tasks `drop` and `branch`) |
 
 The partition's own bench (`tests/engine`, run by sign-off as its extra
 bench) catches the other three survivors of the partition's draw (write FIFO
@@ -113,8 +113,10 @@ Known weaknesses, found in the runs and not yet mended:
   (engine-9). A placement region for the build loop has not been tried.
 - The partition's global-route estimate reads about 0.5 ns worse than its
   extraction; the cause was not found, so repair at global route adds area.
-- The `moves` branch of `kampar_engine_build` is unreachable (four uncovered
-  branches), and the divider's drop logic looks redundant.
+- The `moves` branch of `kampar_engine_build` is never taken and the
+  divider's drop logic changes no output, both proved by `make prove-engine`.
+  The RTL is frozen, so the dead logic stays and the branch's four arms stay
+  uncovered. Both survivors still count as survivors in sign-off's draws.
 - About 820 nets cross the macro rows against the plan's 410, mostly the
   eight-way read broadcast built as one OR tree (top-1).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
@@ -138,20 +140,23 @@ The pictures are copied from the flow's reports by `make pictures`.
 ## Use
 
 Tools: the installed `signoff` command (the project's sign-off; only SIGNOFF
-PASS counts), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with
-NumPy, and ImageMagick's `convert` for the pictures. The kit is read from
-`$PDK_ROOT` and `$FLOW_HOME`, through a run-time copy in `build/kit`.
+PASS counts), Yosys with `read_slang`, SymbiYosys with Yices for the proofs,
+OpenROAD, Verilator, Python 3 with NumPy, and ImageMagick's `convert` for the
+pictures. The kit is read from `$PDK_ROOT` and `$FLOW_HOME`, through a run-time
+copy in `build/kit`.
 
 The test command, which CI runs through `.ci/run`:
 
     make ci
 
 It runs the model's test, the kit test, the directed latency test, the
-four-state reset simulation, `signoff run --only
-lock,design,bench,mutants,coverage` on both levels, the partition's flow
-through global placement with the floorplan and scan target check, `signoff
-run --early` on both levels, and the partition's placement with the
-scan-shift simulation. It took 15 min 50 s on a clean clone of `d3451f3`.
+four-state reset simulation, the proofs on the envelope build (`make
+prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
+both levels, the partition's flow through global placement with the floorplan
+and scan target check, `signoff run --early` on both levels, and the
+partition's placement with the scan-shift simulation. It took 15 min 50 s on a
+clean clone of `d3451f3`, before the proofs joined it; they take about 45 s
+alone (2026-12-23-mutants-1).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition first, since the top's levels
@@ -168,7 +173,7 @@ runs every step and fails at the end if any step failed. Its parts:
 | `make pictures` | the layout pictures in `doc/images` |
 
 Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
-`make report-interclock`, `make test-scan-top`.
+`make report-interclock`, `make test-scan-top`, `make prove-engine`.
 
 ## Documents
 
