@@ -43,4 +43,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-22-bench-1             kampar_edt     RTL bench       n/a        n/a       n/a    n/a        n/a   n/a          ``d8ad71a``
 2026-12-23-rtl-2               kampar_edt     synthesis,      n/a        n/a       n/a    n/a        n/a   see record   ``7e70657``, per-row read
                                               RTL bench                                                                 return and BIST stage
+2026-12-23-mutants-1           kampar_engine  RTL proofs      n/a        n/a       n/a    n/a        n/a   n/a          ``879a87f``, proofs in
+                                                                                                                        ``tests/formal``
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
