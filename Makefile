@@ -43,7 +43,7 @@ synth-engine: kit
 synth-top: kit
 	@$(STAGE) synth-top $(TOP_SYNTH)/logs/1_synth.log --out $(TOP_SYNTH)/1_synth.v \
 	  $(KIT_STAMP) $(SYNTH_SCRIPTS) $(TOP_RTL) -- \
-	  env SYNTH_TOP=kampar_edt SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kampar_engine \
+	  env SYNTH_TOP=kampar_edt SYNTH_FILES="$(TOP_RTL)" SYNTH_BLACKBOXES=kampar_engine SYNTH_KEEP=kampar_keep_buffer \
 	  SYNTH_NETLIST=$(TOP_SYNTH)/1_synth.v SYNTH_REPORTS=$(TOP_SYNTH)/reports $(YOSYS) -c flow/synth/synth.tcl
 
 # partition through placement

@@ -1,3 +1,4 @@
+(* keep_hierarchy *)
 module kampar_keep_buffer #(
   parameter int Width = 1
 ) (
@@ -5,13 +6,6 @@ module kampar_keep_buffer #(
   output logic [Width-1:0] data_out
 );
 
-  // A kit buffer on every bit stops abc from mapping logic across the net. The
-  // floorplan's remove_buffers takes the buffers out again before placement.
-  for (genvar index = 0; index < Width; index++) begin : gen_bit
-    sg13g2_buf_1 u_buffer (
-      .A(data_in[index]),
-      .X(data_out[index])
-    );
-  end
+  assign data_out = data_in;
 
 endmodule

@@ -32,13 +32,23 @@ foreach cell {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 read_liberty -overwrite -setattr liberty_cell -lib $cell_lib {*}$macro_libs
 
 # elaborate
+# modules named in SYNTH_KEEP stay whole through abc, so that abc cannot
+# rebuild the nets that they carry from the logic on either side. the
+# reader then keeps the hierarchy, which the first flatten removes elsewhere.
+set keep [expr {[info exists ::env(SYNTH_KEEP)] ? $::env(SYNTH_KEEP) : {}}]
 set slang_args [list -D SYNTHESIS --top $top --ignore-assertions]
+if {[llength $keep] > 0} {
+  lappend slang_args --keep-hierarchy
+}
 foreach module $blackboxes {
   lappend slang_args --blackboxed-module $module
 }
 read_slang {*}$slang_args {*}$files
 setattr -unset init
 hierarchy -check -top $top
+foreach module $keep {
+  setattr -mod -set keep_hierarchy 1 ${module}*
+}
 
 if {[string trim [tee -q -s result.string select -list t:$kit_withdrawn]] ne ""} {
   error "kit: $top instantiates the withdrawn shape $kit_withdrawn"
@@ -63,6 +73,13 @@ opt
 
 # delay-oriented mapping without abc's buffering
 abc -script flow/synth/abc_delay.script -liberty $cell_lib {*}$dont_use -constr flow/synth/abc.constr
+
+foreach module $keep {
+  setattr -mod -unset keep_hierarchy ${module}*
+}
+if {[llength $keep] > 0} {
+  flatten
+}
 setundef -zero
 splitnets
 opt_clean -purge

@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEM
   -Mdir $build/obj -o kampar_latency_tb \
   $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
   $sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
-  tests/latency/sg13g2_slgcp_1.sv tests/latency/sg13g2_buf_1.sv rtl/kampar_pkg.sv $(ls rtl/*.sv | grep -v kampar_pkg.sv) \
+  tests/latency/sg13g2_slgcp_1.sv rtl/kampar_pkg.sv $(ls rtl/*.sv | grep -v kampar_pkg.sv) \
   tests/latency/kampar_latency_tb.sv > $build/build.log 2>&1
 if [ $? -ne 0 ]; then
   tail -20 $build/build.log
