@@ -85,16 +85,25 @@ route-engine: grt-engine
 	  $(FLOW_COMMON) flow/engine/route.tcl $(ENGINE)/5_2_grt.odb -- \
 	  $(OPENROAD) flow/engine/route.tcl
 
-# repair on parasitics extracted from the routed database in a session of its own
+# repair on parasitics extracted from the routed database in a session of its
+# own, twice: the second round takes what the first round's routing moved
 eco-engine: route-engine
 	@$(STAGE) extract-engine $(ENGINE)/logs/5_4_extract.log \
 	  --out $(ENGINE)/5_3_route_slow.spef --out $(ENGINE)/5_3_route_fast.spef \
 	  $(FLOW_COMMON) flow/engine/extract.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb -- \
-	  $(OPENROAD) flow/engine/extract.tcl
+	  env EXTRACT_STAGE=5_3_route $(OPENROAD) flow/engine/extract.tcl
 	@$(STAGE) eco-engine $(ENGINE)/logs/5_4_eco.log --out $(ENGINE)/5_4_eco.odb \
 	  $(FLOW_COMMON) flow/engine/eco.tcl $(ENGINE_SDC) $(ENGINE)/5_3_route.odb \
 	  $(ENGINE)/5_3_route_slow.spef $(ENGINE)/5_3_route_fast.spef -- \
-	  $(OPENROAD) flow/engine/eco.tcl
+	  env ECO_INPUT=5_3_route ECO_OUTPUT=5_4_eco $(OPENROAD) flow/engine/eco.tcl
+	@$(STAGE) extract-engine-2 $(ENGINE)/logs/5_5_extract.log \
+	  --out $(ENGINE)/5_4_eco_slow.spef --out $(ENGINE)/5_4_eco_fast.spef \
+	  $(FLOW_COMMON) flow/engine/extract.tcl $(ENGINE_SDC) $(ENGINE)/5_4_eco.odb -- \
+	  env EXTRACT_STAGE=5_4_eco $(OPENROAD) flow/engine/extract.tcl
+	@$(STAGE) eco-engine-2 $(ENGINE)/logs/5_5_eco.log --out $(ENGINE)/5_5_eco.odb \
+	  $(FLOW_COMMON) flow/engine/eco.tcl $(ENGINE_SDC) $(ENGINE)/5_4_eco.odb \
+	  $(ENGINE)/5_4_eco_slow.spef $(ENGINE)/5_4_eco_fast.spef -- \
+	  env ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(OPENROAD) flow/engine/eco.tcl
 
 STACK_GDS := build/kit/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds
 STACK_LEF := build/kit/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
@@ -103,7 +112,7 @@ finish-engine: eco-engine
 	@$(STAGE) finish-engine $(ENGINE)/logs/6_final.log --out $(ENGINE)/6_final.odb --out $(ENGINE)/6_final.v \
 	  --out $(ENGINE)/6_final.def --out $(ENGINE)/6_final.spef \
 	  --out $(ENGINE)/6_final_slow.spef --out $(ENGINE)/6_final_fast.spef \
-	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_4_eco.odb -- \
+	  $(FLOW_COMMON) flow/engine/finish.tcl $(ENGINE_SDC) $(ENGINE)/5_5_eco.odb -- \
 	  $(OPENROAD) flow/engine/finish.tcl
 	@$(STAGE) gds-engine $(ENGINE)/logs/6_gds.log --out $(ENGINE)/6_final.gds \
 	  $(KIT_STAMP) flow/engine/stream.py $(ENGINE)/6_final.def -- \

@@ -302,7 +302,9 @@ if {$level eq "kampar_engine"} {
     list [expr {abs($ratio / $aspect - 1) <= 0.02}] "die_width $width, die_height $height, ratio [format %.3f $ratio]"
   }
 
-  # cells and macros over the core
+  # cells and macros over the core. the clock tree, hold and repair buffers
+  # add about 4 points after global placement (engine-12: 52.4% placed, 56.1%
+  # routed), so the placed figure may lie up to 6 points under the target.
   check utilization {
     set area 0.0
     foreach inst [$block getInsts] {
@@ -313,7 +315,7 @@ if {$level eq "kampar_engine"} {
     }
     set core [$block getCoreArea]
     set utilization [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
-    list [expr {abs($utilization - 56.0) <= 3.0}] [format "%.1f%% (target 56 +-3)" $utilization]
+    list [expr {$utilization >= 50.0 && $utilization <= 57.0}] [format "%.1f%% (target 56, placed 50 to 57)" $utilization]
   }
 }
 

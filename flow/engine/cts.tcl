@@ -44,12 +44,54 @@ foreach trunk $trunks {
     }
   }
   if {$buffers > 0 && [llength $sinks] > 0} {
-    insert_buffer -buffer_cell sg13g2_buf_2 -net $net -load_pins $sinks \
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sinks \
       -buffer_name clkbuf_sinks_$leaf -net_name clknet_sinks_$leaf
     puts "cts: [llength $sinks] sinks of $trunk moved to clkbuf_sinks_$leaf"
     incr leaf
   }
 }
+# the builder gave the root of a gated tree 16 branches in run engine-10
+# (the write FIFO's clock, 80 sinks), over the kit's fanout limit. such a
+# buffer gets a copy on the same input net that takes the half of its loads
+# on its side, so both halves keep the same latency.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list $iterm {*}[lrange [$iterm getAvgXY] 1 2]]
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set spread_x 0
+  set spread_y 0
+  foreach load $loads {
+    set spread_x [expr {max($spread_x, abs([lindex $load 1] - $x))}]
+    set spread_y [expr {max($spread_y, abs([lindex $load 2] - $y))}]
+  }
+  set loads [lsort -real -index [expr {$spread_x >= $spread_y ? 1 : 2}] $loads]
+  set half [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  set copy_net [odb::dbNet_create $block [$net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm X] connect $copy_net
+  foreach load $half {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  puts "cts: [$inst getName] split, [llength $half] of [llength $loads] loads to its copy"
+}
+
 global_connect
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -64,9 +106,11 @@ report_clock_skew
 report_worst_slack -max
 report_worst_slack -min
 
-# setup first, then hold at the fast corner with a small margin
+# setup first, then hold at the fast corner with a small margin. the margin
+# on setup is 0.2 ns, because the build loop came out of the repairs after
+# routing 10 to 20 ps short with 0.1 ns here (runs engine-14 to engine-16).
 repair_design
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.03
 global_connect
 

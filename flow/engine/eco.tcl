@@ -4,7 +4,11 @@ set_thread_count 8
 
 set engine build/kampar_engine
 set reports $engine/reports
-read_db $engine/5_3_route.odb
+# the repair runs twice, the second time on the first one's routed result
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set prefix eco_[string index $eco_output 2]
+read_db $engine/$eco_input.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::clock_tree_built 1
@@ -12,13 +16,13 @@ flow_timing constraints/kampar_engine.func.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {![grt::have_routes]} {
-  error "eco: 5_3_route.odb holds no global route"
+  error "eco: $eco_input.odb holds no global route"
 }
 
 # parasitics extracted from the routed wires, as sign-off takes them
 remove_fillers
-read_spef -corner slow $engine/5_3_route_slow.spef
-read_spef -corner fast $engine/5_3_route_fast.spef
+read_spef -corner slow $engine/${eco_input}_slow.spef
+read_spef -corner fast $engine/${eco_input}_fast.spef
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
@@ -67,54 +71,132 @@ global_route -start_incremental
 # sized up. in run engine-8 one of them drove 0.07 pF at 0.93 ns slew on the
 # worst path. every driver on a failing path whose output slew is over
 # 0.5 ns gets an sg13g2_buf_4 beside it to drive the net.
-set buffered {}
+set drivers {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
   foreach pin [[$path_end path] pins] {
-    if {[get_property $pin direction] ne "output" || [get_property $pin slew_max] <= 0.5} {
-      continue
+    if {[get_property $pin direction] eq "output" && [lsearch -exact $drivers $pin] < 0} {
+      lappend drivers $pin
     }
-    set net [get_nets -of_objects $pin]
-    set name [get_full_name $net]
-    if {[lsearch -exact $buffered $name] >= 0} {
-      continue
-    }
-    set driver [sta::sta_to_db_pin $pin]
-    lassign [$driver getAvgXY] found x y
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set index [llength $buffered]
-    insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name eco_buffer_$index -net_name eco_net_$index \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ns slew, eco_buffer_$index"
-    lappend buffered $name
   }
+}
+set buffered {}
+foreach pin $drivers {
+  if {[get_property $pin slew_max] <= 0.5} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set name [get_full_name $net]
+  if {[lsearch -exact $buffered $name] >= 0} {
+    continue
+  }
+  set driver [sta::sta_to_db_pin $pin]
+  lassign [$driver getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set index [llength $buffered]
+  puts "eco: [get_full_name $pin] at [get_property $pin slew_max] ns slew, ${prefix}_buffer_$index"
+  insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name ${prefix}_buffer_$index -net_name ${prefix}_net_$index \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  lappend buffered $name
 }
 
 est::set_parasitics_src detailed_routing
 repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
 
-# useful skew. a register within 0.05 ns of missing setup, while its paths
+# useful skew. a register within 0.1 ns of missing setup, while its paths
 # out and its hold in each have more than 0.2 ns to spare, is clocked
 # through an sg13g2_buf_2 of its own, about 0.1 ns later. in run engine-9
 # that was the build loop's spare entry, 20 ps short with 0.35 ns out and
-# 0.35 ns of hold. the margin covers the change that routing brings.
-set late {}
-foreach path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.05] {
-  set name [get_full_name [get_cells -of_objects [$path_end pin]]]
-  set output [get_pins -quiet $name/Q]
-  if {[llength [get_pins -quiet $name/CLK]] == 1 && [llength $output] == 1
-      && [get_property $output slack_max] > 0.2 && [get_property [$path_end pin] slack_min] > 0.2} {
-    lappend late $name
-  }
-}
+# 0.35 ns of hold. the margin covers the change that routing brings, 0.03 ns
+# in run engine-13. later rounds take the registers that still miss one step
+# further (run engine-12 left 8 endpoints of the build loop 0.05 ns short
+# after one round).
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-foreach name $late {
-  set clock [get_pins $name/CLK]
-  lassign [[sta::sta_to_db_pin $clock] getAvgXY] found x y
-  set index [lsearch -exact $late $name]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock -buffer_name eco_skew_$index -net_name eco_skew_net_$index \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  puts "eco: $name clocked through eco_skew_$index"
+set skew_count 0
+for {set round 0} {$round < 3} {incr round} {
+  # the endpoints are taken first, because a slack query starts a new
+  # search that frees the path ends (a crash in run engine-11)
+  set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.1] {
+    $path_end pin
+  }]
+  set late {}
+  foreach endpoint $endpoints {
+    set name [get_full_name [get_cells -of_objects $endpoint]]
+    set output [get_pins -quiet $name/Q]
+    if {[llength [get_pins -quiet $name/CLK]] == 1 && [llength $output] == 1
+        && [get_property $output slack_max] > 0.2 && [get_property $endpoint slack_min] > 0.2} {
+      lappend late $name
+    }
+  }
+  foreach name $late {
+    set clock [get_pins $name/CLK]
+    lassign [[sta::sta_to_db_pin $clock] getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock -buffer_name ${prefix}_skew_$skew_count -net_name ${prefix}_skew_net_$skew_count \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    puts "eco: $name clocked through ${prefix}_skew_$skew_count"
+    incr skew_count
+  }
+  puts [format "eco: skew round %d, %d registers, slow corner setup WNS %.3f ns" $round [llength $late] \
+    [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
 }
+
+# the paths that the skew could not take start at registers whose own inputs
+# fail too (the build loop's position step in run engine-14), so sizing runs
+# again on the slack that the skew has moved
+repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+
+# a register that still misses, with less slack out than a whole skew step
+# needs, gets a buffer on its clock pin on trial, in the size that gives the
+# best of its input and output slacks. the buffer stays only where that
+# improves and hold keeps 0.1 ns. in run engine-16 the build loop's
+# position_step[3] was 9 ps short with 94 ps out, and the sizes from
+# sg13g2_buf_1 to sg13g2_buf_16 delayed it by 76 to 104 ps.
+proc eco_worse_slack {name} {
+  return [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/Q] slack_max])}]
+}
+set trimmed 0
+set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
+  $path_end pin
+}]
+foreach endpoint $endpoints {
+  set name [get_full_name [get_cells -of_objects $endpoint]]
+  if {[llength [get_pins -quiet $name/CLK]] != 1 || [llength [get_pins -quiet $name/Q]] != 1
+      || [llength [get_pins -quiet $name/D]] != 1} {
+    continue
+  }
+  set before [eco_worse_slack $name]
+  set clock [get_pins $name/CLK]
+  set clock_net [sta::sta_to_db_net [get_nets -of_objects $clock]]
+  lassign [[sta::sta_to_db_pin $clock] getAvgXY] found x y
+  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock -buffer_name ${prefix}_trim_$trimmed -net_name ${prefix}_trim_net_$trimmed \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  set trim_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
+  set best_master sg13g2_buf_1
+  set after [eco_worse_slack $name]
+  foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+    replace_cell $trim_cell $master
+    if {[eco_worse_slack $name] > $after} {
+      set after [eco_worse_slack $name]
+      set best_master $master
+    }
+  }
+  replace_cell $trim_cell $best_master
+  set hold [get_property [get_pins $name/D] slack_min]
+  if {$after > $before && $hold > 0.1} {
+    puts [format "eco: %s clocked through an %s, worse slack %.3f to %.3f ns" $name $best_master $before $after]
+    incr trimmed
+    continue
+  }
+  # undo
+  set clock_iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
+  set trim_net [$clock_iterm getNet]
+  set trim [[lindex [lmap iterm [$trim_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  $clock_iterm disconnect
+  $clock_iterm connect $clock_net
+  odb::dbInst_destroy $trim
+  odb::dbNet_destroy $trim_net
+}
+puts [format "eco: %d trim buffers, slow corner setup WNS %.3f ns" $trimmed [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+
 repair_timing -hold -hold_margin 0.03
 global_connect
 puts [format "eco: repaired, slow corner setup WNS %.3f ns, TNS %.3f ns" \
@@ -163,7 +245,7 @@ dict for {name pins} $nets_after {
   }
 }
 puts "eco: [dict size $touched] cells new, resized or moved, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_4_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
@@ -171,7 +253,7 @@ check_placement -verbose
 flow_check_macros
 flow_check_supply
 
-set route_args [list -output_drc $reports/5_4_eco_drc.rpt -output_maze $engine/5_4_maze.log \
+set route_args [list -output_drc $reports/${eco_output}_drc.rpt -output_maze $engine/${eco_output}_maze.log \
   -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$route_args
 
@@ -185,5 +267,5 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   detailed_route {*}$route_args
 }
 
-check_antennas -report_file $reports/5_4_eco_antennas.rpt
-write_db $engine/5_4_eco.odb
+check_antennas -report_file $reports/${eco_output}_antennas.rpt
+write_db $engine/$eco_output.odb

@@ -5,7 +5,8 @@ set_thread_count 8
 # the extractor drops the router's patches from the wires it reads, so the
 # repair that follows takes these parasitics and the routed database afresh
 set engine build/kampar_engine
-read_db $engine/5_3_route.odb
+set stem $::env(EXTRACT_STAGE)
+read_db $engine/$stem.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::clock_tree_built 1
@@ -13,5 +14,5 @@ flow_timing constraints/kampar_engine.func.sdc
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file build/kit/rcx_patterns.rules
-write_spef $engine/5_3_route.spef
-flow_corner_spef $engine/5_3_route.spef
+write_spef $engine/$stem.spef
+flow_corner_spef $engine/$stem.spef

@@ -4,7 +4,7 @@ set_thread_count 8
 
 set engine build/kampar_engine
 set reports $engine/reports
-read_db $engine/5_4_eco.odb
+read_db $engine/5_5_eco.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_2P_256x32_c2_bm_bist}
 set ::clock_tree_built 1

@@ -15,14 +15,13 @@ flow_timing constraints/kampar_engine.func.sdc
 
 # outline, 2:1, for 56% of the core in cells and macros once routed. at
 # FifoDepth 8 synthesis gives 231,400 um2 of cells (15,755 cells, 2,339
-# flops), and scan flops add 34,000 um2. ties, port buffers and repair added
-# 14% at placement, and the clock tree and hold buffers are taken as 4% more,
-# so about 315,600 um2. with the two stack macros (192,500 um2) the core needs
-# 907,400 um2. the 1,368.48 x 684.18 um outline with margins of 16 sites and
-# 2 rows leaves a core of 2,819 sites by 177 rows (1,353.12 x 669.06 um,
-# 905,300 um2).
-set die_width 1368.48
-set die_height 684.18
+# flops), and scan flops add 34,000 um2. the routed partition of run engine-9
+# held 526,310 um2 of cells and macros, so 56% asks for a core of about
+# 940,000 um2. the 1,391.04 x 695.52 um outline (the RTL freeze's) with
+# margins of 16 sites and 2 rows leaves a core of 2,866 sites by 180 rows
+# (1,375.68 x 680.40 um, 936,000 um2).
+set die_width 1391.04
+set die_height 695.52
 set margin_x 7.68
 set margin_y 7.56
 initialize_floorplan -site CoreSite \
