@@ -461,6 +461,44 @@ The clock enters on the north edge in the gap between engines 0 and 1 and is
 rooted in the spine. Each partition's clock pin is placed at the middle of its
 port edge.
 
+Clock trees
+~~~~~~~~~~~
+
+Both levels build their trees with OpenROAD's builder and then shape them by
+script. The kit's fanout limit of 8 applies to clock nets, so leaves hold at
+most 8 sinks and a buffer with more loads is split into two on the same input
+net.
+
+=============================== ===================================================
+Group                           Placement in the tree
+=============================== ===================================================
+partition registers             leaves of the partition's own tree, rooted at its
+                                clock pin; registers that the builder hangs on a
+                                trunk buffer get a leaf buffer of their own
+partition build loop            up to three rounds of useful skew after routing, one
+                                ``sg13g2_buf_2`` each, on registers with slack to
+                                spare at their outputs
+top registers                   leaves of the top's tree, as in the partition
+top clock gates                 hung one level up for each 0.14 ns by which their
+                                registers come after the mean of all registers
+top port registers              within 0.35 ns of their own mean; an earlier leaf
+                                gets buffers in front of its registers
+buffer macros                   on a leaf of the read-data clock gate nearest to
+                                them, so a macro is clocked with the registers that
+                                take its read data
+partitions                      clock pins on the top's register tree; their own
+                                insertion delay is not balanced by the top
+``axi_clk`` registers           a chain of buffers at the root brings their mean to
+                                that of the ``clk`` registers
+=============================== ===================================================
+
+The partition's Liberty view carries its insertion delay as the clock tree
+path of its clock pin, and its port timing includes it. The top's tree is built
+without balancing that delay, because balancing it put the top's read-data
+registers 4.8 ns after the partitions' clock pins and failed the read return
+(run top-4). The partitions' registers are then clocked after the top's, the
+direction that the read return needs.
+
 Signals between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -2,10 +2,13 @@ include = "signoff/kampar_edt.limits.toml"
 design = "designs/kampar_edt.json"
 patience = 4
 
+[vars]
+top_dir = "build/kampar_edt"
+
 [files]
 synth = "build/kampar_edt/synth/1_synth.v"
-odb = "build/kampar_edt/6_final.odb"
-gds = "build/kampar_edt/6_final.gds"
+odb = "$top_dir/6_final.odb"
+gds = "$top_dir/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,9 +26,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "kampar_engine"
-lef = "build/kampar_edt/engine_views/kampar_engine.lef"
-gds = "build/kampar_edt/engine_views/6_final.gds"
-lib = { slow = "build/kampar_edt/engine_views/kampar_engine_slow.lib", typical = "build/kampar_edt/engine_views/kampar_engine_typ.lib", fast = "build/kampar_edt/engine_views/kampar_engine_fast.lib" }
+lef = "$top_dir/engine_views/kampar_engine.lef"
+gds = "$top_dir/engine_views/6_final.gds"
+lib = { slow = "$top_dir/engine_views/kampar_engine_slow.lib", typical = "$top_dir/engine_views/kampar_engine_typ.lib", fast = "$top_dir/engine_views/kampar_engine_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -20,6 +20,8 @@ handoff: views-engine top-finish
 	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF)/kampar_edt.gds
 	cp $(HANDOFF_TOP)/6_final.v $(HANDOFF)/kampar_edt.v
 	cp $(HANDOFF_TOP)/6_final.spef $(HANDOFF)/kampar_edt.spef
+	cp $(HANDOFF_TOP)/6_final_slow.spef $(HANDOFF)/kampar_edt_slow.spef
+	cp $(HANDOFF_TOP)/6_final_fast.spef $(HANDOFF)/kampar_edt_fast.spef
 	cp constraints/kampar_edt.func.sdc constraints/kampar_edt.shift.sdc $(HANDOFF)/
 	cp constraints/kampar_engine.func.sdc constraints/kampar_engine.shift.sdc $(HANDOFF)/
 	cp $(ENGINE)/6_final.gds $(HANDOFF)/kampar_engine.gds
@@ -27,4 +29,6 @@ handoff: views-engine top-finish
 	  $(ENGINE)/kampar_engine_fast.lib $(HANDOFF)/
 	cp $(ENGINE)/6_final.v $(HANDOFF)/kampar_engine.v
 	cp $(ENGINE)/6_final.spef $(HANDOFF)/kampar_engine.spef
+	cp $(ENGINE)/6_final_slow.spef $(HANDOFF)/kampar_engine_slow.spef
+	cp $(ENGINE)/6_final_fast.spef $(HANDOFF)/kampar_engine_fast.spef
 	cd $(HANDOFF) && sha256sum *.gds *.lef *.lib *.v *.spef *.sdc > MANIFEST.sha256

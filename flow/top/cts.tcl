@@ -110,6 +110,35 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
   -distance_between_buffers 200 -repair_clock_nets -dont_use_dummy_load \
   -no_insertion_delay -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 
+# Sinks that the builder hangs on a trunk buffer, beside the buffers of the
+# next level, are clocked a subtree ahead of the leaves. In run top-5 the BIST
+# output registers hung so on clkbuf_5_10_0_clk, 0.9 ns before the mean of
+# the port registers, so each such group of registers gets a leaf buffer of
+# its own. Clock gates stay where they are, since their own trees come late.
+set leaf 0
+foreach trunk [$block getInsts] {
+  if {![string match clkbuf_* [$trunk getName]]} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins [$trunk getName]/X]]
+  set sinks {}
+  set buffers 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match clkbuf_* [get_full_name $cell]]} {
+      incr buffers
+    } elseif {![string match *lgcp* [get_property $cell ref_name]]} {
+      lappend sinks $pin
+    }
+  }
+  if {$buffers > 0 && [llength $sinks] > 0} {
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net -load_pins $sinks \
+      -buffer_name clkbuf_sinks_$leaf -net_name clknet_sinks_$leaf
+    puts "cts: [llength $sinks] sinks of [$trunk getName] moved to clkbuf_sinks_$leaf"
+    incr leaf
+  }
+}
+
 proc new_buffer {master name x y} {
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -234,12 +263,97 @@ proc port_buffer {port} {
 port_buffer clk
 set axi_trunk [port_buffer axi_clk]
 
+# A register far from its leaf's other sinks takes the whole wire on the
+# leaf buffer. In run top-5 ingest_addr[1] sat 1.3 mm from its gated leaf
+# and saw 410 ps of clock slew at the typical corner, so long clock wires
+# are buffered. The trunks are buffered every 200 um already, and at 300 um
+# this also put two more buffers on the trunk from the clock pin (run top-6).
+repair_clock_nets -max_wire_length 600
+
 global_connect
 detailed_placement
 
 # port delays now count from the built tree's mean arrival
 top_timing $sdc
 estimate_parasitics -placement
+
+# Clock gates
+# A gated register is clocked through the gate and the gate's own tree, about
+# 0.5 ns after the ungated leaves, and the builder does not balance that. In
+# run top-8 the output packer's gated FIFO registers then needed hold delay
+# on the read return, which hold repair put on the shared select and which
+# failed setup by 1.3 ns. Each gate whose registers arrive more than 0.15 ns
+# after the mean of all registers is hung one level up the tree for each
+# 0.14 ns, while the net above has room under the fanout limit.
+proc gated_registers {pin} {
+  set found {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[get_property $load is_register_clock] && ![string match *lgcp* [get_property $cell ref_name]]} {
+      lappend found $load
+    } elseif {[string match clkbuf_* [get_full_name $cell]] || [string match clkbuf_* [get_property $cell ref_name]]} {
+      lappend found {*}[gated_registers [get_pins -of_objects $cell -filter "direction == output"]]
+    }
+  }
+  return $found
+}
+
+set mean [mean_clock_arrival clk slow]
+set hoisted 0
+foreach gate [$block getInsts] {
+  if {![string match *lgcp* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers [get_pins [$gate getName]/GCLK]]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  set total 0.0
+  foreach pin $registers {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  set late [expr {$total / [llength $registers] - $mean}]
+  set levels [expr {int(round($late / 0.14))}]
+  set clock_iterm [$gate findITerm CLK]
+  set moved 0
+  while {$late > 0.15 && $moved < $levels} {
+    set net [$clock_iterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} {
+      break
+    }
+    set upper [[$driver findITerm A] getNet]
+    if {[llength [$upper getITerms]] > 8} {
+      break
+    }
+    $clock_iterm disconnect
+    $clock_iterm connect $upper
+    incr moved
+  }
+  if {$moved > 0} {
+    puts [format "cts: %s, %d registers %.3f ns after the mean, hung %d levels up" [$gate getName] [llength $registers] $late $moved]
+    incr hoisted
+  }
+}
+puts "cts: $hoisted clock gates hung higher"
+estimate_parasitics -placement
+
+# Port registers
+# Sign-off holds the registers on port paths to 0.5 ns about their own mean
+# arrival. In run top-5 the BIST port's registers hung on a trunk buffer and
+# came 0.9 ns ahead of that mean; the leaf buffers above mend that cause. A
+# port register still more than 0.35 ns ahead of the mean gets buffers in
+# front of the registers of its leaf, one stage for each 0.14 ns, to 0.15 ns
+# ahead of it, in up to three rounds as the mean moves. Late ones are listed.
+# Every port register brought to the mean of all registers instead (run
+# top-8) delayed the output packer's leaves, and hold repair then put 2.4 ns
+# of delay cells on the read return into them.
+top_balance_port_registers clkbuf_port_delay 3 1
 
 # mean late arrival at the scan flops of one clock
 proc mean_flop_arrival {clock} {
@@ -355,7 +469,19 @@ if {$straightened > 0} {
   repair_timing -setup -setup_margin 0.1
 }
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 0.03
+
+# The partitions' inputs need 0.3 to 0.5 ns of hold at the fast corner, since
+# their registers are clocked through the partitions' own trees. Hold repair
+# put that delay on the shared row-pass select of the read return in run
+# top-10, which also feeds the output packer and then failed setup by 0.9 ns.
+# Each partition input that misses hold gets its own delay cells at the pin
+# first, as the plan's budget for the read return has them.
+top_partition_pin_hold pin_hold
+
+# hold repair keeps 0.3 ns of setup slack on the paths that it delays, since
+# setup reads about 0.5 ns worse at global route than here. in run top-8 it
+# put 2.4 ns of delay cells on a read-return path that then failed by 1.3 ns.
+repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
 if {[top_repair_macro_slew $buffer_macro 0.55] > 0} {
   estimate_parasitics -placement
 }

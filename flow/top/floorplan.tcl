@@ -219,35 +219,50 @@ set_io_pin_constraint -group -order -pin_names $edge_stream \
 set_io_pin_constraint -group -order -pin_names $dist_stream \
   -region [pin_span right [expr {[lindex $south_channel 0] + $pin_clearance}] [expr {[lindex $south_channel 1] - $pin_clearance}]]
 
-# north-west strip: macro BIST port, then the scan ports of engines 0 and 2 and of top chains 16 to 18
+# Scan ports go on the edge nearest the end of the engine's port edge that
+# holds its scan pins, which is the east end in every engine (mirroring the
+# south row flips y only). The specification fixes no edge for them, and on
+# the north edge the chains of the south row crossed the die with half a
+# period (run top-4).
+proc scan_ports {chains} {
+  set names {}
+  foreach chain $chains {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+
+# north-west strip: macro BIST port, then the scan ports of top chains 16 to 18
 set bist [concat bist_en bist_ready bist_valid bist_wen bist_dout_valid \
   [port_names bist_sel] [port_names bist_addr] [port_names bist_din] [port_names bist_dout]]
-set west_scan {}
-foreach chain {0 1 2 3 8 9 10 11 16 17 18} {
-  lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+set west_scan [scan_ports {16 17 18}]
 set west_strip [list [expr {$core_margin_x + $pin_clearance}] [expr {$engine0_x - $pin_clearance}]]
 set west_split [expr {[lindex $west_strip 1] - 60.0}]
 set_io_pin_constraint -group -order -pin_names $bist -region [pin_span top [lindex $west_strip 0] [expr {$west_split - 2.0}]]
 set_io_pin_constraint -group -order -pin_names $west_scan -region [pin_span top $west_split [lindex $west_strip 1]]
 
 # gap between the north engines: core clock, core reset and the test controls
-set clock_y $die_height
+# the pin shape is centred on its location, so it sits 1 um in from the edge
+set clock_y [expr {$die_height - 1.0}]
 place_pin -pin_name clk -layer Metal4 -location [list $center_x $clock_y] -pin_size {0.4 2.0}
-set gap_ports {rst_n test_mode scan_en}
+set gap_ports [concat rst_n test_mode scan_en [scan_ports {0 1 2 3}]]
 set_io_pin_constraint -pin_names $gap_ports -region [pin_span top [expr {$engine0_east + 2.0}] [expr {$engine1_x - 2.0}]]
 
-# north-east strip: the AXI clock domain, then the scan ports of engines 1 and 3
+# north-east strip: the AXI clock domain, then the scan ports of engine 1
 set axi [concat axi_clk axi_rst_n "scan_in\[19\]" "scan_out\[19\]" [port_names {s_axi_aw[a-z]+}] [port_names {s_axi_w[a-z]+}] \
   [port_names {s_axi_b[a-z]+}] [port_names {s_axi_ar[a-z]+}] [port_names {s_axi_r[a-z]+}]]
-set east_scan {}
-foreach chain {4 5 6 7 12 13 14 15} {
-  lappend east_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
+set east_scan [scan_ports {4 5 6 7}]
 set east_strip [list [expr {$engine1_east + $pin_clearance}] [expr {$die_width - $core_margin_x - $pin_clearance}]]
 set east_split [expr {[lindex $east_strip 0] + 40.0}]
 set_io_pin_constraint -group -order -pin_names $east_scan -region [pin_span top [lindex $east_strip 0] $east_split]
 set_io_pin_constraint -group -order -pin_names $axi -region [pin_span top [expr {$east_split + 2.0}] [lindex $east_strip 1]]
+
+# south edge: engine 2's scan ports in the gap between engines 2 and 3,
+# engine 3's east of that engine
+set_io_pin_constraint -group -order -pin_names [scan_ports {8 9 10 11}] \
+  -region [pin_span bottom [expr {$engine0_east + 2.0}] [expr {$engine1_x - 2.0}]]
+set_io_pin_constraint -group -order -pin_names [scan_ports {12 13 14 15}] \
+  -region [pin_span bottom [lindex $east_strip 0] $east_split]
 
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 2 -min_distance_in_tracks
 

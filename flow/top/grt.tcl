@@ -23,84 +23,10 @@ foreach layer {Metal2 Metal3 Metal4 Metal5} {
   set_global_routing_layer_adjustment $layer 0.2
 }
 
-# The partitions' abstract carries no antenna values, so the wires that the
-# top adds to their pins are unchecked. A diode goes beside every partition
-# input, just outside its edge, and beside every gate that a partition
-# drives. A diode already on the net within 10 um counts.
-set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-set diode_count 0
-
-proc has_diode {net x y} {
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getInst] getMaster] eq $::diode_master} {
-      lassign [[$iterm getInst] getLocation] diode_x diode_y
-      if {abs($diode_x - $x) + abs($diode_y - $y) < 10 * $::dbu} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-proc add_diode {net x y} {
-  set name antenna_edge_$::diode_count
-  while {[$::block findInst $name] ne "NULL"} {
-    incr ::diode_count
-    set name antenna_edge_$::diode_count
-  }
-  set diode [odb::dbInst_create $::block $::diode_master $name]
-  $diode setLocation [expr {int($x)}] [expr {int($y)}]
-  $diode setPlacementStatus PLACED
-  [$diode findITerm A] connect $net
-  incr ::diode_count
-}
-
-proc protect_partition_edges {} {
-  set added 0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne "kampar_engine"} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      lassign [$iterm getAvgXY] found x y
-      if {[$iterm isInputSignal]} {
-        # just outside the port edge, which faces a channel
-        if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
-          set y [expr {[$box yMin] - 4 * $::dbu}]
-        } else {
-          set y [expr {[$box yMax] + $::dbu}]
-        }
-        if {![has_diode $net $x $y]} {
-          add_diode $net $x $y
-          incr added
-        }
-      } elseif {[$iterm isOutputSignal]} {
-        foreach load [$net getITerms] {
-          set load_inst [$load getInst]
-          set load_master [$load_inst getMaster]
-          if {[$load isOutputSignal] || [$load_master isBlock] || $load_master eq $::diode_master} {
-            continue
-          }
-          lassign [$load_inst getLocation] load_x load_y
-          if {![has_diode $net $load_x $load_y]} {
-            add_diode $net $load_x $load_y
-            incr added
-          }
-        }
-      }
-    }
-  }
-  global_connect
-  detailed_placement -max_displacement {1000 600}
-  return $added
-}
-
-puts "grt: [protect_partition_edges] diodes at the partitions' edges"
+# The partition's abstract carries each pin's antenna gate and diffusion
+# area, so the repair below sees the wires that the top adds to its pins. In
+# run top-4 a diode beside every partition input and every gate that a
+# partition drives took 1,596 diodes.
 check_placement -verbose
 
 # first route, then repair on its parasitics
@@ -127,15 +53,13 @@ global_connect
 detailed_placement -max_displacement {1000 600}
 global_route -end_incremental -allow_congestion
 
-# repair buffers on the partitions' nets get their diodes, and the repaired
-# netlist is routed again from the start
-puts "grt: [protect_partition_edges] diodes after repair"
+# the repaired netlist is routed again from the start
 utl::teeStringBegin
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/5_1_grt_congestion.rpt
 set route_log [utl::teeStringEnd]
 
-# antennas of the top's own nets
+# antennas, the partitions' pins included
 # A margin of 10% left 126 nets over the rule after detailed routing, and
 # each round of repair there costs a full route of the die (25 to 35 min).
 repair_antennas -iterations 5 -ratio_margin 30

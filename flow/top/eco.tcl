@@ -1,0 +1,432 @@
+source flow/common/kit.tcl
+source flow/common/checks.tcl
+source flow/top/report.tcl
+source flow/top/constraints.tcl
+source flow/top/repair.tcl
+set_thread_count 4
+
+set top_dir $::env(TOP_DIR)
+set reports $top_dir/reports
+set buffer_macro RM_IHPSG13_1P_512x64_c2_bm_bist
+set start [clock seconds]
+# the repair runs twice, the second time on the first one's routed result
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+set prefix eco[string index $eco_output 2]
+read_db $top_dir/$eco_input.odb
+kit_refuse_design
+
+# Sign-off times hold at the typical corner too, which the other stages do
+# not load, so it is read here as a third corner on the unscaled extraction.
+set kit_corners {slow typ fast}
+set kit_cell_lib(typ) $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set kit_macro_corner(typ) typ_1p20V_25C
+dict set flow_extraction_scale typ 1.0
+kit_read_liberty [list $buffer_macro] \
+  [list slow $::env(ENGINE_LIB_SLOW) typ $::env(ENGINE_LIB_TYP) fast $::env(ENGINE_LIB_FAST)]
+top_timing constraints/kampar_edt.func.sdc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+if {![grt::have_routes]} {
+  error "eco: $eco_input.odb holds no global route"
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# parasitics extracted from the routed wires
+proc eco_read_spef {base} {
+  foreach corner {slow typ fast} {
+    read_spef -corner $corner ${base}_$corner.spef
+  }
+}
+
+remove_fillers
+eco_read_spef $top_dir/$eco_input
+
+# sta pin of a database pin, whose instance name the database keeps escaped
+proc eco_pin {iterm} {
+  return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+}
+
+# The kit's fanout limit of 8 is counted without antenna diodes, which carry
+# no logic. report_check_types counts them as loads.
+proc eco_fanout_drivers {} {
+  set drivers {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock] && [llength $loads] > 8} {
+      lappend drivers $driver $loads
+    }
+  }
+  return $drivers
+}
+
+# figures in functional mode, as sign-off times them
+proc eco_figures {} {
+  set figures [dict create]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  set slow [sta::find_scene slow]
+  dict set figures "setup WNS, slow (ns)" [format %.3f [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
+  dict set figures "setup TNS, slow (ns)" [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
+  foreach corner {slow typ fast} {
+    set scene [sta::find_scene $corner]
+    dict set figures "hold WNS, $corner (ns)" [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
+    dict set figures "hold TNS, $corner (ns)" [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  dict set figures "slew violations (pins)" [sta::max_slew_violation_count]
+  dict set figures "capacitance violations (pins)" [sta::max_capacitance_violation_count]
+  dict set figures "fanout over 8 (drivers)" [expr {[llength [eco_fanout_drivers]] / 2}]
+  dict set figures "antenna violations (nets)" [check_antennas]
+  return $figures
+}
+
+set before [eco_figures]
+dict for {name value} $before {
+  puts "eco: before, $name $value"
+}
+
+# cells with their masters and places, nets with their pins
+proc eco_cells {} {
+  set cells [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $cells
+}
+
+proc eco_nets {} {
+  set nets [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return $nets
+}
+
+set cells_before [eco_cells]
+set nets_before [eco_nets]
+
+# parasitics marked as those of the routed wires, new nets estimated from
+# the incremental global route
+global_route -start_incremental
+est::set_parasitics_src detailed_routing
+
+# The legalizer that insert_buffer calls is set up by a first
+# detailed_placement, here with every cell locked. Without it insert_buffer
+# stops with a floating-point exception (pointOffMacro).
+set movable {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend movable [$inst getName]
+  }
+}
+detailed_placement
+foreach name $movable {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Cells that the repair has not changed are locked, so that the legalizer
+# moves only new and resized ones. In a trial on the routed database of run
+# top-3, neighbours moved in the spine left the router with about 90
+# markers that it had not cleared after 30 minutes.
+proc eco_lock_unchanged {} {
+  set cells [eco_cells]
+  foreach name $::movable {
+    set inst [$::block findInst $name]
+    if {[dict get $::cells_before $name] eq [dict get $cells $name]} {
+      $inst setPlacementStatus LOCKED
+    } else {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# Drivers of nets over a slew or capacitance limit at any corner, each with
+# 1 where the limit is broken and 0 where the net is within 5% of it. The
+# reroute moves a net's capacitance by a few percent, so near ones count too.
+proc eco_limited_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((MET|VIOLATED)\)} $line -> name limit value]
+        || $value <= 0.95 * $limit} {
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "eco: no pin $name, named by report_check_types"
+    }
+    set net [get_nets -of_objects $pin]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      continue
+    }
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      if {![dict exists $drivers $driver] || $value > $limit} {
+        dict set drivers $driver [expr {$value > $limit}]
+      }
+    }
+  }
+  return $drivers
+}
+
+# the smallest size of a driver's cell with at most 0.6 of its drive
+# resistance, if any
+proc eco_stronger_cell {driver} {
+  set cell [get_cells -of_objects $driver]
+  set lib_cell [get_property $cell liberty_cell]
+  if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock] || ![regexp {^(.*)_[0-9]+$} [get_name $lib_cell] -> family]} {
+    return ""
+  }
+  set library [get_name [get_property $lib_cell library]]
+  set pin_name [get_property $driver lib_pin_name]
+  set resistance [get_property [get_lib_pins $library/[get_name $lib_cell]/$pin_name] drive_resistance]
+  set best ""
+  foreach candidate [get_lib_cells $library/${family}_*] {
+    set pins [get_lib_pins -quiet $library/[get_name $candidate]/$pin_name]
+    if {[llength $pins] != 1} {
+      continue
+    }
+    set strength [get_property $pins drive_resistance]
+    if {$strength <= 0.6 * $resistance && ($best eq "" || $strength > $best_strength)} {
+      set best $candidate
+      set best_strength $strength
+    }
+  }
+  return $best
+}
+
+# the farther half of a driver's loads is moved behind an sg13g2_buf_4 at
+# their centre
+set drive_count 0
+proc eco_split {driver loads} {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set placed {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    lappend placed [list $iterm $x $y [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+  }
+  set far [lrange [lsort -integer -index 3 $placed] [expr {[llength $placed] / 2}] end]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $far {
+    set sum_x [expr {$sum_x + [lindex $load 1]}]
+    set sum_y [expr {$sum_y + [lindex $load 2]}]
+  }
+  set count [llength $far]
+  set name ${::prefix}_split_[incr ::drive_count]
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [lmap load $far {eco_pin [lindex $load 0]}] \
+    -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+  puts "eco: $count of [llength $loads] loads of [get_full_name [eco_pin $driver]] behind $name"
+}
+
+# A driver at a limit takes a stronger size of its cell. With buffering, one
+# over a limit that has no such size, such as sg13g2_o21ai_1 or a macro
+# output, gets an sg13g2_buf_4 beside it to drive the net, and fanout over
+# 8 is split. Returns the count of changes.
+proc eco_repair_drivers {buffering} {
+  set changes 0
+  dict for {driver over} [eco_limited_drivers] {
+    set stronger [eco_stronger_cell $driver]
+    set cell [get_cells -of_objects $driver]
+    if {$stronger ne ""} {
+      puts "eco: [get_full_name $cell] from [get_property $cell ref_name] to [get_name $stronger]"
+      replace_cell $cell $stronger
+      incr changes
+    } elseif {$buffering && $over} {
+      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+      set name ${::prefix}_drive_[incr ::drive_count]
+      insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      puts "eco: [get_full_name $driver] drives through $name"
+      incr changes
+    }
+  }
+  if {$buffering} {
+    foreach {driver loads} [eco_fanout_drivers] {
+      eco_split $driver $loads
+      incr changes
+    }
+  }
+  return $changes
+}
+
+# Slew and capacitance, then setup in functional mode, by sizing, in rounds.
+# The estimator finds no global route to the moved pins of a resized cell
+# (EST-0026) and leaves its nets with pin loads alone, so the extracted
+# parasitics are read again after each round and the next round repairs
+# what they show. repair_design is not used because it counts antenna
+# diodes as fanout: in the partition's run engine-7 it buffered a reset
+# with 3 loads and 7 diodes through an sg13g2_buf_1.
+for {set round 1} {$round <= 4} {incr round} {
+  set resized [eco_repair_drivers 0]
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+  eco_read_spef $top_dir/$eco_input
+  set setup [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  puts [format "eco: sizing round %d, %d drivers sized for their limits, slow setup WNS %.3f ns" $round $resized $setup]
+  if {$resized == 0 && $setup >= 0.05} {
+    break
+  }
+}
+
+# Buffers follow the last reading of the parasitics, whose nets they would
+# split. Buffer macro inputs over 0.55 ns of slew get a buffer at the pin,
+# as at the clock tree and global route.
+eco_lock_unchanged
+top_repair_macro_slew $buffer_macro 0.55
+for {set round 1} {$round <= 3} {incr round} {
+  if {[eco_repair_drivers 1] == 0} {
+    break
+  }
+}
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+unset_case_analysis [get_ports {test_mode scan_en}]
+
+# Hold at all three corners, with the scan controls free so that shift paths
+# get it too. A margin of 0.05 ns came back at 0.03 ns once the new buffers
+# were routed, so 0.08 ns is asked for.
+# Port registers that routing left more than 0.35 ns ahead of their mean
+# (edge_ready 0.6 ns ahead in run top-11) get clock delay here too.
+top_balance_port_registers ${prefix}_port_delay 1 0
+top_partition_pin_hold ${prefix}_pin_hold
+repair_timing -hold -hold_margin 0.08
+eco_repair_drivers 1
+global_connect
+
+# legalize new and resized cells only
+eco_lock_unchanged
+detailed_placement -max_displacement {1000 600}
+foreach name $movable {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Every net whose pins changed or whose cells moved is routed again. The
+# resizer has already taken the wires off most of them, and the rest lose
+# theirs here.
+set cells_after [eco_cells]
+set nets_after [eco_nets]
+set added 0
+set changed_cells [dict create]
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    incr added
+    dict set changed_cells $name 1
+  } elseif {[dict get $cells_before $name] ne $state} {
+    dict set changed_cells $name 1
+  }
+}
+set rerouted 0
+set unwired 0
+dict for {name pins} $nets_after {
+  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+  foreach pin $pins {
+    if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
+      set changed 1
+    }
+  }
+  if {!$changed} {
+    continue
+  }
+  incr rerouted
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unwired
+  }
+}
+set moved [expr {[dict size $changed_cells] - $added}]
+puts "eco: $added cells added, $moved resized or moved, $rerouted nets to route again, $unwired of them unwired here"
+global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
+set repaired [clock seconds]
+
+set fillers {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+flow_check_macros
+flow_check_supply
+
+file delete -force $reports/${eco_output}_drc.rpt
+set route_args [list -output_drc $reports/${eco_output}_drc.rpt -output_maze $top_dir/${eco_output}_maze.log \
+  -drc_report_iter_step 5 -verbose 1]
+detailed_route {*}$route_args
+set routed [clock seconds]
+
+# Antennas after the reroute. Each round reroutes the die again (10 to 15
+# minutes at the top), so at most two are run and what is left is reported.
+# A margin of 10% left two nets over the rule in run top-11, at ratios of 243
+# and 309, so the margin is that of the global route.
+set antenna_rounds 2
+for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 30
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $reports/${eco_output}_antennas.rpt
+set antenna_done [clock seconds]
+
+set markers 0
+if {[file exists $reports/${eco_output}_drc.rpt]} {
+  set channel [open $reports/${eco_output}_drc.rpt r]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr markers
+    }
+  }
+  close $channel
+}
+if {$markers > 0} {
+  write_db $top_dir/${eco_output}_unfinished.odb
+  error "eco: $markers router markers, see $reports/${eco_output}_drc.rpt"
+}
+top_report_stage eco
+write_db $top_dir/$eco_output.odb
+
+# figures after, on parasitics extracted from the new wires, which is done
+# once the database is written because the extractor drops the router's
+# patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file build/kit/rcx_patterns.rules
+write_spef $top_dir/$eco_output.spef
+flow_corner_spef $top_dir/$eco_output.spef
+eco_read_spef $top_dir/$eco_output
+set after [eco_figures]
+set finished [clock seconds]
+
+set channel [open $reports/$eco_output.txt w]
+puts $channel [format "%-32s %10s %10s" figure before after]
+dict for {name value} $before {
+  puts $channel [format "%-32s %10s %10s" $name $value [dict get $after $name]]
+}
+puts $channel [format "%-32s %10s %10s" "router markers" "" $markers]
+puts $channel ""
+puts $channel "$added cells added, $moved resized or moved, $rerouted nets routed again"
+puts $channel [format "minutes: repair %.1f, detailed route %.1f, antenna rounds %.1f, extraction and report %.1f" \
+  [expr {($repaired - $start) / 60.0}] [expr {($routed - $repaired) / 60.0}] \
+  [expr {($antenna_done - $routed) / 60.0}] [expr {($finished - $antenna_done) / 60.0}]]
+close $channel
+puts [exec cat $reports/$eco_output.txt]
