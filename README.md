@@ -13,68 +13,60 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The routed top (run 2026-12-23-top-5): engines 0 and 1 in the north row, 2
+The routed top (run 2026-12-23-signoff-1): engines 0 and 1 in the north row, 2
 and 3 mirrored in the south row, the eight buffer macros back to back in two
 rows split by the 240 um spine, the port logic in the channels and strips.
 
 ![kampar_engine routed](doc/images/kampar_engine_route.png)
 
-The routed partition (run 2026-12-23-engine-9): the two stack macros face to
+The routed partition (run 2026-12-23-engine-18): the two stack macros face to
 face around their pin channel along the north edge, the build loop and FIFOs
 between them and the tile-buffer port on the south edge.
 
 ## Status
 
-The design is **not signed off**. The partition `kampar_engine` gives
-SIGNOFF PASS. The top `kampar_edt` is routed to GDS and its first whole
-`signoff run` fails on setup, hold, clock port skew, slew and capacitance,
-one antenna net and its structure list; LVS, equivalence, IR drop, the grid
-and the gate-level runs pass there. Every miss stands in `signoff/pending`.
+The design is **not signed off**. In one `make signoff` run (record
+2026-12-23-signoff-1) the partition `kampar_engine` gives SIGNOFF PASS at its
+frozen outline, and the top `kampar_edt` meets setup, hold, port skew, clock
+slew, slew, capacitance, DRC, LVS, equivalence, IR drop and the gate-level
+runs, but one antenna net stays over the rule and the project's flat timing
+report fails. Every miss stands in `signoff/pending`. That run reused the
+partition's current stages, so the run from an empty build folder is still to
+be made.
 
 The RTL is frozen at `0c6de54`, and the top's tile buffer, bank arbiter and
 BIST port changed after it (see RTL freeze below).
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks (DRC, LVS, IR, equivalence, gate-level runs, mutants, coverage among them) | 2026-12-23-engine-9 | `d3451f3` | met |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.031 ns at sign-off | 2026-12-23-engine-9 | `d3451f3` | met, thin margin |
-| Hold, partition, fast corner | 0 | +0.032 ns at sign-off | 2026-12-23-engine-9 | `d3451f3` | met |
-| Static IR drop, partition | 1.5% | 0.08% (sign-off ir) | 2026-12-23-engine-9 | `d3451f3` | met |
-| Partition utilization (cells and macros over core) | 56% | 58% routed | 2026-12-23-engine-9 | `d3451f3` | open: 2 points over, outline at 56% declared below |
-| `signoff run` whole, top | SIGNOFF PASS | SIGNOFF FAIL: 25 checks pass (DRC, LVS, levels, equivalence, IR, grid, gate-level runs, mutants, coverage among them); structure, clocks, electrical, record fail, antenna and slack open | 2026-12-23-top-5 | `cbb94a0` | open, misses in `signoff/pending` |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS -0.686 ns at sign-off (`bist_buffer_valid` to a buffer macro input), output -0.067 ns at `scan_out[8]` | 2026-12-23-top-5 | `cbb94a0` | open |
-| Hold, top | 0 | -0.239 ns fast, -0.186 ns typical, -0.129 ns slow at sign-off | 2026-12-23-top-5 | `cbb94a0` | open |
-| Flat timing across both levels | 0 | setup -0.686 ns slow, hold -0.280 ns fast (-0.041 ns against the top's own), -0.393 ns slow (`make report`) | top-5 with engine-9 | `cbb94a0` | open |
-| Port skew at the top's port registers | 0.5 ns | 0.886 ns slow | 2026-12-23-top-5 | `cbb94a0` | open |
-| Clock arrival over both levels, `clk`, slow | report only | 1.825 to 4.267 ns; top mean 2.851, partitions' means 3.430 to 3.897 (`make report`) | top-5 with engine-9 | `cbb94a0` | no limit set |
-| Antenna, top | 0 nets | 1 net, ratio 231 against 200 | 2026-12-23-top-5 | `cbb94a0` | open |
-| clk to axi_clk paths with 0.25 ns port skew | 0 | setup +3.372 ns slow, hold -0.034 ns fast at placement | 2026-12-22-top-2 | `e5b0ddc` | open: not measured on the routed top |
-| Static IR drop per rail, both levels summed | 3% | 0.301% VDD, 0.281% VSS (`make report`) | top-5 with engine-9 | `cbb94a0` | met |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,450 synthesized at rtl-2 (the four partitions counted as cells, 216 buffers that the floorplan removes), 21,088 routed at top-5 before the change | rtl-2, top-5 | `7e70657`, `cbb94a0` | within the ceiling |
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make test-latency`, rtl-2 | `7e70657` | met in RTL simulation |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make test-latency`, rtl-2 | `7e70657` | met in RTL simulation |
+| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 2026-12-23-signoff-1 (database of engine-18) | `7bfeaea` | met |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.006 ns | 2026-12-23-engine-18 | `a4ad7c7` | met, 6 ps of margin |
+| Hold, partition, fast corner | 0 | +0.033 ns | 2026-12-23-engine-18 | `a4ad7c7` | met |
+| Partition utilization (cells and macros over core) | 56% | 56.0% (`make report`), die 967,496 um2 against the goal 967,500 | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| `signoff run` whole, top | SIGNOFF PASS | SIGNOFF FAIL: 1 antenna net (ratio 243.5 against 200); slack and clocks failed only on stale pending rows, now removed | 2026-12-23-signoff-1 | `7bfeaea` | open |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Hold, top, every corner | 0 | +0.004 ns | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Port skew at the top's port registers | 0.5 ns | passes at every corner | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Flat timing across both levels | 0 | setup -0.699 ns slow, hold -0.150 ns fast (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | open, cause not read |
+| Static IR drop per rail, both levels summed | 3% | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Plain channel between partitions | 30 um | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make report` latency, RTL | `7bfeaea` | met in RTL simulation |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make report` latency, RTL | `7bfeaea` | met in RTL simulation |
 | Coverage, lines and branches | 90% | top 98.4% and 98.0% (rtl-2), partition 97.8% and 97.5% | `function-top`, `function-engine` | `7e70657`, `0c6de54` | met |
-| Plain channel between partitions | 30 um | 22.56 um (`make report` on the routed top) | top-5 | `cbb94a0` | met |
-| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized, 21,451 placed and routed | 2026-12-23-engine-9 | `d3451f3` | within the ceiling |
-| Scan chains | 1,000 flops | partition 584, 585, 585, 585; top 944, 945, 945, 104 (shifted in simulation) | engine-3, top-1 | `4eca82e` | met |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | 2026-12-23-signoff-1 | `7bfeaea` | within the ceiling |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | 2026-12-23-engine-18 | `a4ad7c7` | within the ceiling |
 
-Closed: the specification, the review table (R1 to R12), the reference model,
-the full-size RTL, frozen; the self-checking testbench with the gate-level
-runs of both levels; the directed latency test; constraints of both levels
-and modes; the partition signed off; the top routed to GDS with LVS,
-equivalence, IR drop and the grid passing at sign-off; the hand-off views
-written from that database.
+Closed: the specification, the review table, the reference model, the RTL;
+the testbench with gate-level runs of both levels; the directed latency test;
+proofs for two partition mutant survivors; constraints of both levels and
+modes; the partition signed off at its frozen outline; the top's detailed
+route converging on the per-row read return; the top's repair after routing
+(setup, hold at three corners, slew, capacitance); hand-off views written by
+`make handoff` in the run above.
 
-Open: the top's setup, hold and port skew, its slew and capacitance misses
-and one antenna net, all for a repair on extracted parasitics after routing
-at the top; flat timing (the same paths); the partition's 2 points of
-utilization over 56%; the clk to axi_clk paths on the routed top. The top's
-routed database is top-3's, finished in top-5, because the rebuild of top-4
-did not converge in detailed routing; `make top-finish` at `cbb94a0` runs
-top-4's scripts and has not been seen to complete, so `make signoff` has not
-run end to end either. A trial of the partition at the 56% outline
-(engine-10) came within 3 ps of setup. The routed database predates the RTL
-change of rtl-2, and the top has not been placed or routed on that RTL.
+Open: one antenna net of the top; flat timing across the levels; the run of
+`make signoff` from an empty build folder; the partition's setup margin of
+6 ps. Layout pictures: the routed top and partition are from the run above.
 
 ### RTL freeze
 
