@@ -48,8 +48,28 @@ if {[llength $engines] == 0} {
 # Constraints are read before the parasitics, so that the port loads reach
 # the extracted nets. The timer adds each partition's part of a net to the
 # top's part, so the top is read first and no file twice.
+# Port budgets count from the mean clock arrival at the top's own
+# registers, as sign-off resolved them with each partition as its view.
+# Read flat, the committed SDC would take the partitions' registers into
+# that mean and move every port budget by their later clock.
+set run [file dirname [file dirname $top_netlist]]
+set effective_sdc $run/timing/func/$extraction/effective.sdc
+if {[info exists ::env(REPORT_SDC)]} {
+  set effective_sdc $::env(REPORT_SDC)
+}
+if {![file exists $effective_sdc]} {
+  error "no constraints as sign-off read them: $effective_sdc"
+}
+puts "  constraints      $effective_sdc"
 set ::clock_tree_built 1
-read_sdc [expr {[info exists ::env(REPORT_SDC)] ? $::env(REPORT_SDC) : "constraints/kampar_edt.func.sdc"}]
+if {[info exists ::env(REPORT_SDC)]} {
+  read_sdc $effective_sdc
+} else {
+  # sign-off writes its constraints in ns, fF and kohm
+  set_cmd_units -time ns -capacitance fF -resistance kohm
+  read_sdc $effective_sdc
+  set_cmd_units -time ns -capacitance pF -resistance kohm
+}
 set_propagated_clock [all_clocks]
 read_spef $top_spef
 foreach engine $engines {
@@ -112,7 +132,6 @@ foreach check {max min} label {setup hold} {
 
 # The top's own slack, timed by the partition's view at sign-off, comes
 # from the same run's report. It leaves out paths inside the partitions.
-set run [file dirname [file dirname $top_netlist]]
 set label [dict get {max setup min hold} $limit_check]
 puts ""
 if {![file exists $run/report.json]} {
