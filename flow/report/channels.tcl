@@ -149,6 +149,101 @@ foreach row [lsort -real -index 3 $rows] {
   }
   puts [format "%-36s %-6s %-36s %9.2f %11.2f %11d  %s" $first $side $second $gap $length $logic $result]
 }
+# Nets across the macro rows, counted on the routed wires where a segment
+# spans the rows' centre line, and set against the plan's count of signals
+# (Spine crossing). The plan's count leaves out clocks and the top's scan
+# chains, so they are listed apart.
+if {![regexp {so (\d+) signals cross} $plan -> planned]} {
+  error "no count of crossing signals in the Kampar-EDT plan, Spine crossing"
+}
+set macros [dict filter $blocks script {name box} {expr {[lindex $box 4] ne "kampar_engine"}}]
+set row_low ""
+set row_high ""
+set spine_low ""
+set spine_high ""
+set middle [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+dict for {name box} $macros {
+  lassign $box x0 y0 x1 y1
+  set row_low [expr {$row_low eq "" ? $y0 : min($row_low, $y0)}]
+  set row_high [expr {$row_high eq "" ? $y1 : max($row_high, $y1)}]
+  if {$x1 <= $middle} {
+    set spine_low [expr {$spine_low eq "" ? $x1 : max($spine_low, $x1)}]
+  } elseif {$x0 >= $middle} {
+    set spine_high [expr {$spine_high eq "" ? $x0 : min($spine_high, $x0)}]
+  }
+}
+if {$row_low eq "" || $spine_low eq "" || $spine_high eq ""} {
+  error "no macro rows with a spine between their halves in $database"
+}
+set centre [expr {($row_low + $row_high) / 2}]
+array set crossing {}
+foreach kind {functional scan clock} {
+  foreach where {spine lanes unrouted} {
+    set crossing($kind,$where) 0
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  set where ""
+  if {$wire eq "NULL"} {
+    set ys [lmap iterm [$net getITerms] {lindex [$iterm getAvgXY] 2}]
+    if {[llength $ys] > 1 && [tcl::mathfunc::min {*}$ys] < $centre && [tcl::mathfunc::max {*}$ys] > $centre} {
+      set where unrouted
+      incr unrouted
+    }
+  } else {
+    set path_iterator [odb::dbWirePathItr]
+    $path_iterator begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+  }
+  while {$wire ne "NULL" && $where eq "" && [$path_iterator getNextPath $path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [$shape yMin] < $centre && [$shape yMax] > $centre} {
+        set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+        set where [expr {$x > $spine_low && $x < $spine_high ? "spine" : "lanes"}]
+        break
+      }
+    }
+  }
+  if {$where eq ""} {
+    continue
+  }
+  set kind functional
+  if {[$net getSigType] eq "CLOCK"} {
+    set kind clock
+  } else {
+    set loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] ? [[$iterm getMTerm] getName] : [continue]}
+    }]
+    if {[llength $loads] > 0 && [llength [lsearch -all -inline -not -regexp $loads {^(SCD|SCE)$}]] == 0} {
+      set kind scan
+    }
+  }
+  incr crossing($kind,$where)
+}
+puts ""
+puts [format "nets across the macro rows (centre line y = %.2f um, spine x = %.2f to %.2f um)" \
+  [expr {double($centre) / $dbu}] [expr {double($spine_low) / $dbu}] [expr {double($spine_high) / $dbu}]]
+puts ""
+puts [format "%-12s %7s %7s %9s %7s" kind spine lanes unrouted total]
+foreach kind {functional scan clock} {
+  set total($kind) [expr {$crossing($kind,spine) + $crossing($kind,lanes) + $crossing($kind,unrouted)}]
+  puts [format "%-12s %7d %7d %9d %7d" $kind $crossing($kind,spine) $crossing($kind,lanes) \
+    $crossing($kind,unrouted) $total($kind)]
+}
+if {$unrouted > 0} {
+  puts "unrouted nets are counted where their pins lie on both sides of the centre line"
+}
+set functional $total(functional)
+puts [format "functional nets %d against the plan's %d signals (%.2f times)" $functional $planned \
+  [expr {double($functional) / $planned}]]
+
 puts ""
 if {$failures > 0} {
   puts "channels: FAIL $failures plain channels wider than $limit um"

@@ -312,6 +312,59 @@ top_balance_port_registers ${prefix}_port_delay 1 0
 top_partition_pin_hold ${prefix}_pin_hold
 repair_timing -hold -hold_margin 0.08
 eco_repair_drivers 1
+
+# A pin that stays over the antenna rule after the router's repair rounds
+# sits at the far end of a long net: in run top-11 a reset buffer drove
+# flops 400 um apart, and the diodes that repair_antennas placed stood
+# 50 um from the pin, on another Metal2 piece. The loads around such a pin
+# move behind a buffer of their own, so that the long wire ends at its
+# input.
+proc eco_antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \(} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set antenna_split 0
+check_antennas -report_file $reports/${eco_output}_antennas_in.rpt
+foreach pin [eco_antenna_pins $reports/${eco_output}_antennas_in.rpt] {
+  lassign $pin inst_name mterm
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name, named by check_antennas"
+  }
+  set iterm [$inst findITerm $mterm]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set near {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      continue
+    }
+    lassign [$load getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= 60 * $dbu} {
+      lappend near $load
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set count [llength $near]
+  set name ${prefix}_antenna_[incr antenna_split]
+  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $near {eco_pin $load}] \
+    -buffer_name $name -net_name ${name}_net \
+    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+  puts "eco: $count loads around $inst_name/$mterm behind $name, for the antenna rule"
+}
 global_connect
 
 # legalize new and resized cells only
