@@ -1,4 +1,4 @@
-.PHONY: test-scan-engine test-scan-top test-xprop prove-engine
+.PHONY: test-scan-engine test-scan-top test-latency-gate test-xprop prove-engine
 
 # scan shift through every chain, on the placed netlists
 test-scan-engine: place-engine
@@ -6,6 +6,11 @@ test-scan-engine: place-engine
 
 test-scan-top: top-place
 	tests/scan/run.sh top
+
+# the directed latency test on the routed netlists of both levels, which it
+# takes as the flat timing report does
+test-latency-gate:
+	tests/latency/run.sh gate
 
 # no unknown control output after reset, on the rtl
 test-xprop:

@@ -43,9 +43,14 @@ report-channels:
 	@mkdir -p $(report_dir)
 	$(report_openroad) flow/report/channels.tcl 2>&1 | tee $(report_dir)/channels.txt
 
-report-latency: test-latency
+# both runs, and the report even when one of them fails
+report-latency:
 	@mkdir -p $(report_dir)
-	python3 flow/report/latency.py | tee $(report_dir)/latency.txt
+	@status=0; \
+	$(MAKE) --no-print-directory test-latency || status=1; \
+	$(MAKE) --no-print-directory test-latency-gate || status=1; \
+	python3 flow/report/latency.py | tee $(report_dir)/latency.txt || status=1; \
+	exit $$status
 
 # each report fails on a deliberately bad input
 test-report: kit

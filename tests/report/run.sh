@@ -116,7 +116,9 @@ ir_runs "$out/ir_cut" 'Worstcase voltage: 1.19e+00 V\n'
 expect_fail ir_cut "no 'Worstcase IR drop' in" env REPORT_BUILD=$out/ir_cut python3 flow/report/ir_drop.py
 expect_fail ir_no_run "no finished sign-off run $out/empty/signoff/kampar_edt" env REPORT_BUILD=$out/empty python3 flow/report/ir_drop.py
 
-# read latency: five cycles at one port, then a missing pass, then a long window
+# read latency: five cycles at one port, then a missing pass, then a long
+# window, each in the RTL run beside a good gate-level run; then the same slow
+# port at gate level, and no gate-level run
 latency_log() {
   for engine in 0 1 2 3; do
     for pass in 0 1; do
@@ -125,13 +127,22 @@ latency_log() {
   done | grep -v "engine ${2:-x} pass 1"
   echo "window_cycles ${3:-18959}"
 }
+latency_log none > "$out/latency_good.input"
+latency() {
+  env REPORT_LATENCY_LOG=$1 REPORT_LATENCY_GATE_LOG=$2 python3 flow/report/latency.py
+}
 latency_log 21 > "$out/latency_slow.input"
-expect_fail latency_slow "engine 2 pass 1 takes 5 cycles" env REPORT_LATENCY_LOG=$out/latency_slow.input python3 flow/report/latency.py
+expect_fail latency_slow "RTL: engine 2 pass 1 takes 5 cycles" latency $out/latency_slow.input $out/latency_good.input
 latency_log none 3 > "$out/latency_missing.input"
-expect_fail latency_missing "no read latency for engine 3 pass 1" \
-  env REPORT_LATENCY_LOG=$out/latency_missing.input python3 flow/report/latency.py
+expect_fail latency_missing "RTL: no read latency for engine 3 pass 1" \
+  latency $out/latency_missing.input $out/latency_good.input
 latency_log none x 28001 > "$out/latency_window.input"
-expect_fail latency_window "latency: FAIL window time 28,001 cycles" env REPORT_LATENCY_LOG=$out/latency_window.input python3 flow/report/latency.py
+expect_fail latency_window "latency: FAIL RTL: window time 28,001 cycles" \
+  latency $out/latency_window.input $out/latency_good.input
+expect_fail latency_gate_slow "latency: FAIL gate level: engine 2 pass 1 takes 5 cycles" \
+  latency $out/latency_good.input $out/latency_slow.input
+expect_fail latency_no_gate "latency: FAIL gate level: cannot read $out/empty/run.log" \
+  latency $out/latency_good.input $out/empty/run.log
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
