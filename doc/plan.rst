@@ -854,7 +854,8 @@ is signed off whole first, then the top with the partition as a hardened block.
 Two figures are measured in the top's testbench. The workload run, on the
 pop-maximizing window, measures the window time against 28,000 cycles, and a
 directed test reports the read latency at every engine port against four
-cycles, in both passes, together with the worst-case window time.
+cycles, in both passes, together with the worst-case window time. The directed
+test runs on the RTL and on the routed netlists of both levels.
 
 Hand-off views
 --------------

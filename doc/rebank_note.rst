@@ -52,8 +52,8 @@ Edge Stage                                                         Place
 ==== ============================================================= ============
 
 The directed latency test measured four cycles at every engine port in both
-passes, and the workload window took 18,959 cycles against 28,000 (``make
-report`` after 2026-12-23-top-5, RTL simulation).
+passes, and the workload window took 18,959 cycles against 28,000, both in RTL
+simulation and on the routed netlists of signoff-1 (2026-12-23-latency-1).
 
 Crossing the macro rows
 -----------------------

@@ -48,4 +48,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-23-engine-18           kampar_engine  SIGNOFF PASS    +0.006     0         +0.033 0          0     524,448      ``a4ad7c7``, frozen outline
 2026-12-23-top-11              kampar_edt     sign-off run    -0.167     -0.595    +0.006 0          0     see record   ``6c9cfa7`` build of top-6 series
 2026-12-23-signoff-1           both           sign-off runs   +0.075     0         +0.004 0          0     see record   ``7bfeaea``, make signoff
+2026-12-23-latency-1           both           gate-level      n/a        n/a       n/a    n/a        n/a   n/a          ``d232777`` on the netlists
+                                              simulation                                                                of signoff-1
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

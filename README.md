@@ -50,8 +50,8 @@ BIST port changed after it (see RTL freeze below).
 | Flat timing across both levels | 0 | setup -0.699 ns slow, hold -0.150 ns fast (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | open, cause not read |
 | Static IR drop per rail, both levels summed | 3% | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
 | Plain channel between partitions | 30 um | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | `make report` latency, RTL | `7bfeaea` | met in RTL simulation |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes | `make report` latency, RTL | `7bfeaea` | met in RTL simulation |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and on the routed netlists | `make report-latency`, 2026-12-23-latency-1 on the netlists of signoff-1 | `d232777` | met in RTL and gate-level simulation |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, on the RTL and on the routed netlists | `make report-latency`, 2026-12-23-latency-1 on the netlists of signoff-1 | `d232777` | met in RTL and gate-level simulation |
 | Coverage, lines and branches | 90% | top 98.4% and 98.0% (rtl-2), partition 97.8% and 97.5% | `function-top`, `function-engine` | `7e70657`, `0c6de54` | met |
 | Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | 2026-12-23-signoff-1 | `7bfeaea` | within the ceiling |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | 2026-12-23-engine-18 | `a4ad7c7` | within the ceiling |
@@ -181,13 +181,14 @@ runs every step and fails at the end if any step failed. Its parts:
 |---|---|
 | `make views-engine` | partition to GDS (`build/kampar_engine/6_final.gds`), abstract and one timing view per corner |
 | `make top-finish` | top to GDS (`build/kampar_edt/6_final.gds`) on a copy of the partition's views |
-| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time, in `build/report` |
+| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time on the RTL and the routed netlists, in `build/report` |
 | `make test-report` | each own report fed a bad input, expecting its failure |
 | `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, with `MANIFEST.sha256` |
 | `make pictures` | the layout pictures in `doc/images` |
 
 Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
-`make report-interclock`, `make test-scan-top`, `make prove-engine`.
+`make report-interclock`, `make test-scan-top`, `make test-latency-gate` (the
+directed latency test on the routed netlists), `make prove-engine`.
 
 ## Documents
 
