@@ -21,7 +21,7 @@ TOP_SYNTH := build/kampar_edt/synth
 
 .PHONY: kit test-kit synth-engine synth-top floorplan-engine pdn-engine gpl-engine place-engine \
         cts-engine grt-engine route-engine eco-engine finish-engine views-engine \
-        early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures signoff
+        early-engine early-top ci clean-engine test-model test-latency function-engine function-top report-interclock pictures signoff release
 
 # kit
 
@@ -177,16 +177,28 @@ clean-engine:
 	rm -rf $(ENGINE)
 
 # both levels to GDS, their sign-off runs, the project's reports and the
-# hand-off views; every step runs, and the target fails if any step failed
+# hand-off views; every step runs, and the target fails if any step failed.
+# The partition's sign-off runs beside the top's flow, which reads only its
+# views.
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory views-engine || status=1; \
-	signoff run signoff/kampar_engine.toml -j 8 --out build/signoff/kampar_engine || status=1; \
+	mkdir -p build/signoff; \
+	signoff run signoff/kampar_engine.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/kampar_engine \
+	  > build/signoff/kampar_engine.log 2>&1 & engine=$$!; \
 	$(MAKE) --no-print-directory top-finish || status=1; \
-	signoff run signoff/kampar_edt.toml -j 8 --out build/signoff/kampar_edt || status=1; \
+	wait $$engine || status=1; \
+	cat build/signoff/kampar_engine.log; \
+	signoff run signoff/kampar_edt.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/kampar_edt || status=1; \
 	$(MAKE) --no-print-directory report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+# the same, with the release bars: nothing may be open
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
 
 -include flow/top/top.mk
 -include flow/report/report.mk
