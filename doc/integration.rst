@@ -12,93 +12,113 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-The top is not signed off. Its first whole sign-off run (2026-12-23-top-5)
-fails on setup, hold, clock port skew, slew and capacitance, one antenna net
-and its structure list, and every miss stands in ``signoff/pending``. Figures
-from the top come from that run or its database unless another run is named,
-and describe the block as it now stands, not a signed-off result. The partition
-is signed off (2026-12-23-engine-9). Figures that rest on the partition's
-abstract, timing model or power figure rather than its layout are marked as
-estimates.
+The block is not signed off. In the ``make signoff`` run 2026-12-23-signoff-1
+(commit ``7bfeaea``) the partition gave SIGNOFF PASS on the database of
+2026-12-23-engine-18, and the top gave SIGNOFF FAIL on one antenna net and on
+two rows of its pending list that had nothing left to cover. In that run the
+top met setup, hold at every corner, port skew, clock slew, slew, capacitance,
+DRC, LVS, equivalence, static IR drop and the gate-level runs. The run that
+can sign off the design, from an empty build folder, has not been made (Open
+items). Figures come from 2026-12-23-signoff-1 or its databases unless another
+run is named, and describe the block as it now stands, not a signed-off
+result. Figures that rest on the partition's timing model or power figure
+rather than its layout are marked as estimates.
 
 Pins and edges
 --------------
 
-Every signal pin lies on the west, east or north edge. The groups and their
-regions are set by ``flow/top/floorplan.tcl``, and the positions below are
-those of the top's abstract written from the database of 2026-12-23-top-5. The
-origin is the lower-left corner of the die.
+Signal pins lie on all four edges, and the scan pins are the only ones on the
+south edge. The groups and their regions are set by ``flow/top/floorplan.tcl``
+as it stood in 2026-12-23-signoff-1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 36 9 10 27
+   :widths: 18 36 9 12 25
 
    * - Group
      - Ports
      - Edge
      - Layer
-     - Position (um)
+     - Region
    * - edge stream
      - ``edge_valid``, ``edge_ready``, ``edge_last``, ``edge_data[63:0]``
      - west
      - Metal3
-     - y 1,395.1 to 1,450.8, beside the north channel
+     - beside the north channel
    * - distance stream
      - ``dist_valid``, ``dist_ready``, ``dist_last``, ``dist_data[63:0]``
      - east
      - Metal3
-     - y 873.5 to 929.1, beside the south channel
+     - beside the south channel
    * - macro BIST
      - ``bist_*`` (147 pins)
      - north
-     - Metal2
-     - x 150.6 to 291.0, north-west strip
-   * - scan, west
-     - ``scan_in`` and ``scan_out`` of chains 0 to 3, 8 to 11 and 16 to 18
+     - Metal2 or Metal4
+     - north-west strip, west of engine 0
+   * - scan, top
+     - ``scan_in`` and ``scan_out`` of chains 16 to 18
      - north
-     - Metal2
-     - x 332.1 to 352.4
+     - Metal2 or Metal4
+     - the last 60 um of the north-west strip
    * - core clock
      - ``clk``
      - north
      - Metal4
-     - x 1,743.8, in the 22.56 um gap between engines 0 and 1
-   * - core reset, test controls
-     - ``rst_n``, ``test_mode``, ``scan_en``
+     - x 1,743.84, the middle of the die, in the gap between engines 0 and 1
+   * - core reset, test controls, scan of engine 0
+     - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` of
+       chains 0 to 3
      - north
-     - Metal2
-     - x 1,744.2 to 1,751.1, in the same gap
-   * - scan, east
-     - ``scan_in`` and ``scan_out`` of chains 4 to 7 and 12 to 15
+     - Metal2 or Metal4
+     - the same gap
+   * - scan of engine 1
+     - ``scan_in`` and ``scan_out`` of chains 4 to 7
      - north
-     - Metal2
-     - x 3,142.0 to 3,156.6
+     - Metal2 or Metal4
+     - the first 40 um of the north-east strip, east of engine 1
    * - AXI domain
      - ``axi_clk``, ``axi_rst_n``, ``s_axi_*``, ``scan_in[19]``,
        ``scan_out[19]``
      - north
-     - Metal2
-     - x 3,362.8 to 3,467.6, north-east strip
+     - Metal2 or Metal4
+     - the rest of the north-east strip
+   * - scan of engine 2
+     - ``scan_in`` and ``scan_out`` of chains 8 to 11
+     - south
+     - Metal2 or Metal4
+     - the gap between engines 2 and 3
+   * - scan of engine 3
+     - ``scan_in`` and ``scan_out`` of chains 12 to 15
+     - south
+     - Metal2 or Metal4
+     - the first 40 um of the south edge east of engine 3
    * - supply
      - ``VDD``, ``VSS``
      - west, east
      - TopMetal2
      - both ends of every TopMetal2 strap (Power below)
 
-The script places each group as one block inside its region, in the order in
-which it lists the group's pins, and leaves ``rst_n``, ``test_mode`` and
-``scan_en`` free within the gap. Pins on the west and east edges are on Metal3.
-North-edge pins may use Metal2 or Metal4, and in this build all of them are on
-Metal2 except ``clk``, which the script places itself on Metal4 at the middle
-of the die.
+The gaps between engines 0 and 1 and between engines 2 and 3 are 20.16 um wide
+(channel report of 2026-12-23-signoff-1). The script places each group as one
+block inside its region, in the order in which it lists the group's pins. The
+ports in the gap between engines 0 and 1 are left free within it. The pin
+placer puts pins on the west and east edges on Metal3 and chooses Metal2 or
+Metal4 on the north and south edges. ``clk`` is placed by the script itself, a 0.4 x 2.0 um shape centred
+1 um inside the north edge, so it ends at the die edge.
+
+Exact coordinates are in the top's abstract (``kampar_edt.lef``). They were
+last read from the abstract of 2026-12-23-top-5, before the partition took its
+frozen outline and the scan pins moved, and are not repeated here.
 
 The specification fixes the edges of the edge stream (west), the distance
 stream (east), and AXI4-Lite and the macro BIST port (north). The scan pins are
-not fixed and can be moved at the chip's request. A move takes a new floorplan
-and route of the top, because the south-row partitions' scan outputs already
-cross the die to the north edge with little margin (``scan_out[8]``, output
-setup -0.067 ns in functional mode at the slow corner, 2026-12-23-top-5,
-estimate).
+not fixed and can be moved at the chip's request. Each engine's scan pins are
+placed on the die edge nearest the east end of its port edge, where the
+partition has its own scan pins. A move
+takes a new floorplan and route of the top, and the scan outputs have the
+block's least output margin: ``scan_out[9]``, driven by engine 2's chain 1,
+meets output setup by 0.188 ns in functional mode at the slow corner
+(2026-12-23-signoff-1, estimate).
 
 Clocks
 ------
@@ -142,37 +162,29 @@ shift constraints keep the same uncertainties and generate ``axi_clk`` with
 ``-divide_by 1``, so the tester drives both clocks at 25 MHz in phase and the
 same bound applies.
 
-The paths between the clocks were read from the routed database of
-2026-12-23-top-5 with ``flow/report/interclock.tcl`` (register to register,
-functional mode, 0.25 ns skew in the uncertainty):
+The paths between the clocks were last reported by group with
+``flow/report/interclock.tcl`` (``make report-interclock``) on the routed
+database of 2026-12-23-top-5, before the repair after routing. There were 50
+register endpoints from ``clk`` to ``axi_clk``, with setup +4.150 ns at the
+slow corner, and 4 from ``axi_clk`` to ``clk``, with +3.727 ns. No later run
+has reported them by group. The hold miss of that run lay on the first stage
+of the window-event crossing (``event_toggle`` to ``u_axi_regs.event_previous``,
+-0.239 ns at the fast corner). Hold repair has since put two delay cells on
+that path. In flat timing at commit ``7a7ac64`` on the databases of
+2026-12-23-signoff-1 it holds by 0.102 ns at the fast corner with the 0.30 ns
+hold uncertainty between the clocks, so it holds while ``axi_clk`` reaches its
+pin up to about 0.35 ns after ``clk``. The top's sign-off in
+2026-12-23-signoff-1 meets hold on every path at every corner, with a worst
+of +0.083 ns in functional mode at the fast corner.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 20 12 14 14 40
-
-   * - Paths
-     - Endpoints
-     - Setup, slow (ns)
-     - Hold, fast (ns)
-     - Worst hold path
-   * - ``clk`` to ``axi_clk``
-     - 50
-     - +4.150
-     - -0.239
-     - ``event_toggle`` to ``u_axi_regs.event_previous``
-   * - ``axi_clk`` to ``clk``
-     - 4
-     - +3.727
-     - +0.358
-     - ``axi_alive`` to ``u_sequencer.enable_hold``
-
-The hold miss is the first stage of the window-event crossing, which the
-sign-off run also reports (-0.129 ns slow, -0.186 ns typical, -0.239 ns fast).
-It is open for the repair after routing. Until then the path holds only while
-``axi_clk`` reaches its pin no more than about 0.01 ns after ``clk``
-(0.25 - 0.239 ns). In chip-level timing ``axi_clk`` must be generated from the
-same source as ``clk`` through the divider, so that the two clock pins of the
-block's model are related.
+In chip-level timing ``axi_clk`` must be generated from the same source as
+``clk`` through the divider, so that the two clock pins of the block's model
+are related. The insertion delay from the ``clk`` pin to the flip-flops of both
+levels is 2.0 to 4.7 ns at the slow corner and 0.8 to 2.0 ns at the fast
+corner, and from the ``axi_clk`` pin 2.97 to 2.98 ns and 1.25 to 1.26 ns, with
+the 5% late derate (flat timing at ``7a7ac64`` on the databases of
+2026-12-23-signoff-1). The
+Kampar-EDT plan gives these figures by group in "Measured clock arrival".
 
 Resets
 ------
@@ -219,15 +231,15 @@ resets come straight from the pins. The shift constraints time them as ports,
 ``rst_n`` against ``clk`` and ``axi_rst_n`` against ``axi_clk``, driven by the
 tester in step with the clock. The top's testbench applies each reset alone at
 its minimum length in mid-window (``reset_core``, ``reset_axi``) and both
-together (``reset_both``), and these runs passed in the sign-off run of
-2026-12-23-top-5 (RTL).
+together (``reset_both``). These runs passed in 2026-12-23-signoff-1 on the
+RTL and on the synthesized and routed netlists.
 
 Port timing
 -----------
 
 The constraints assume an ``sg13g2_buf_2`` driving every input and a 10 fF
 load on every output. Input and output delays count from the mean clock
-arrival at the block's own port registers (``at_mean_arrival`` in the
+arrival at the top's own registers (``at_mean_arrival`` in the
 constraints), so the block's clock insertion delay is not part of the budgets.
 A chip that drives a weaker cell or loads a pin more must time that port again.
 
@@ -275,14 +287,26 @@ detector is adjacent, the distance stream 3.8 ns, and AXI4-Lite 8.5 ns of its
 16.94 ns period because the fabric is far. The other functional ports take
 half the core period, and every port a quarter of the shift period.
 
-The mean clock arrival at the port registers in 2026-12-23-top-5 is 2.717 ns
-for ``clk`` and 2.840 ns for ``axi_clk`` at the slow corner, 1.137 and 1.196 ns
-at the fast corner. The port registers of ``clk`` are not yet balanced. The
-``bist_dout`` registers are clocked up to 0.886 ns before that mean at the
-slow corner, and 126 of the 351 port registers lie more than the allowed
-0.5 ns from it. At the same run, of the 186 output ports, ``scan_out[8]`` misses
-output setup by 0.067 ns (slow, estimate) and ``bist_dout[56]`` misses output
-hold by 0.014 ns (fast).
+In 2026-12-23-signoff-1 that mean is 2.702 ns for ``clk`` and 2.832 ns for
+``axi_clk`` at the slow corner, and 1.126 and 1.193 ns at the fast corner.
+Sign-off allows each port register 0.5 ns from it in functional mode. The
+widest ``clk`` port register is ``u_output_packer.credits[1]`` at 0.493 ns
+before the mean (slow corner), so the bound is met with 7 ps to spare, and the
+``axi_clk`` port registers lie within 0.007 ns. The top's worst setup path
+starts at a port (``edge_valid`` to ``u_ingest.beat_count[10]``, +0.075 ns at
+the slow corner), so the edge stream's 3.4 ns budget outside the block must
+be kept. The worst output setup is +0.188 ns (``scan_out[9]``, slow corner,
+estimate) and the worst output hold +0.153 ns (``s_axi_arready``, fast
+corner).
+
+The constraints compute the mean when they are read. Read with both levels'
+netlists flat, they also count the partitions' registers, which are clocked
+later, and every port budget moves by about 0.77 ns (2026-12-23-signoff-1,
+where this made the flat timing report fail). Timing of the flat netlists must
+therefore take the constraints as sign-off resolved them on the top, with each
+partition as its timing model. Sign-off writes them per corner as an effective
+SDC, and ``make report`` reads those from commit ``7a7ac64`` on. The hand-off
+carries the committed constraints only.
 
 Scan and test
 -------------
@@ -292,21 +316,22 @@ and ``axi_clk`` flip-flops and hold at most 1,000 flip-flops each. The
 partitions' chains reach the top's scan ports directly, with no top-level
 logic in between.
 
-========= ======================= =========== =================== ============
-Chains    Level                   Clock       Flip-flops          Pins
-========= ======================= =========== =================== ============
-0 to 3    ``u_engine0``           ``clk``     584, 585, 585, 585  north-west
-4 to 7    ``u_engine1``           ``clk``     584, 585, 585, 585  north-east
-8 to 11   ``u_engine2``           ``clk``     584, 585, 585, 585  north-west
-12 to 15  ``u_engine3``           ``clk``     584, 585, 585, 585  north-east
-16 to 18  top                     ``clk``     944, 945, 945       north-west
-19        top                     ``axi_clk`` 104                 north-east
-========= ======================= =========== =================== ============
+========= ============== =========== =================== ===================================
+Chains    Level          Clock       Flip-flops          Pins
+========= ============== =========== =================== ===================================
+0 to 3    ``u_engine0``  ``clk``     584, 585, 585, 585  north, between engines 0 and 1
+4 to 7    ``u_engine1``  ``clk``     584, 585, 585, 585  north, east of engine 1
+8 to 11   ``u_engine2``  ``clk``     584, 585, 585, 585  south, between engines 2 and 3
+12 to 15  ``u_engine3``  ``clk``     584, 585, 585, 585  south, east of engine 3
+16 to 18  top            ``clk``     944, 945, 945       north-west strip
+19        top            ``axi_clk`` 104                 north-east strip
+========= ============== =========== =================== ===================================
 
 The lengths are those of the routed netlists of 2026-12-23-engine-9 and
-2026-12-23-top-5. The chains were shifted through in simulation
-(``tests/scan``) on the placed netlists of 2026-12-22-engine-3 and
-2026-12-22-top-1, which had the same lengths.
+2026-12-23-top-5, and no later run has counted them. The chains were shifted
+through in simulation (``tests/scan``) on the placed netlists of
+2026-12-22-engine-3 and 2026-12-22-top-1, which had the same lengths. No scan
+shift simulation has run on the netlists of 2026-12-23-signoff-1.
 
 ============ ============= =========== ===================================================
 Mode         ``test_mode`` ``scan_en`` Effect
@@ -353,7 +378,8 @@ any access accepted later, and accesses may follow on consecutive edges.
 ``bist_ready`` falls within two cycles of ``bist_en`` falling or of either
 domain entering reset. The protocol is specified in the Kampar-EDT interface,
 "BIST port". The ``bist`` run of the top's testbench writes and reads every
-macro port and passed in the sign-off run of 2026-12-23-top-5 (RTL).
+macro port and passed in 2026-12-23-signoff-1 on the RTL and on the
+synthesized and routed netlists.
 
 Power
 -----
@@ -388,21 +414,23 @@ pins lies outside this block's budget.
 The specification allows a static drop of 3% per rail, summed over the
 levels, since the partition's drop adds to the top's. Each level has 1.5%.
 
-========================== ======== ================= ================= ==============================
+========================== ======== ================= ================= =================================
 Level                      Limit    ``VDD``           ``VSS``           Run
-========================== ======== ================= ================= ==============================
-``kampar_engine``          1.5%     0.079% (0.953 mV) 0.062% (0.749 mV) 2026-12-23-engine-9
-``kampar_edt`` own grid    1.5%     0.222% (2.660 mV) 0.218% (2.620 mV) 2026-12-23-top-5, estimate
-both levels summed         3%       0.301% (3.613 mV) 0.281% (3.369 mV) ``make report`` after top-5
-                                                                        with engine-9, estimate
-========================== ======== ================= ================= ==============================
+========================== ======== ================= ================= =================================
+``kampar_engine``          1.5%     0.071% (0.855 mV) 0.053% (0.633 mV) 2026-12-23-signoff-1, database of
+                                                                        engine-18
+``kampar_edt`` own grid    1.5%     0.217% (2.61 mV)  0.205% (2.46 mV)  2026-12-23-signoff-1, estimate
+both levels summed         3%       0.289% (3.465 mV) 0.258% (3.093 mV) ``make report`` in
+                                                                        2026-12-23-signoff-1, estimate
+========================== ======== ================= ================= =================================
 
 The analysis is static at the typical corner with the power of the
-``workload`` run, 77.02 mW for the whole block. The top draws each
-partition's current at its supply pins from the 13.69 mW of the partition's
-own run, so the top's figure and the sum are estimates. The sum adds the worst
-drop of each level wherever it lies. The top's drop at the partitions' supply
-pins is 2.21 to 2.29 mV.
+``workload`` run, 77.55 mW for the whole block in 2026-12-23-signoff-1. The
+top draws each partition's current at its supply pins from the 13.66 mW of
+the partition's own run (2026-12-23-engine-18), so the top's figure and the
+sum are estimates. The sum adds the worst drop of each level wherever it lies.
+The top's drop at the partitions' supply pins is 2.19 to 2.22 mV on ``VDD``
+and 2.07 to 2.09 mV on ``VSS``.
 
 Views and timing models
 -----------------------
@@ -410,26 +438,27 @@ Views and timing models
 ``make handoff`` (``flow/handoff/handoff.mk``) collects the views in
 ``build/handoff`` with a ``MANIFEST.sha256`` of every file.
 
-========================================== ===================================================
-File                                       Contents
-========================================== ===================================================
-``kampar_edt.gds``                         the top with the four partitions merged
-``kampar_edt.lef``                         abstract of the top
-``kampar_edt_{slow,typ,fast}.lib``         timing model of the top, one corner a file
-``kampar_edt.v``                           routed, scan-inserted netlist of the top
-``kampar_edt.spef``                        parasitics of the top, nominal extraction
-``kampar_edt.{func,shift}.sdc``            constraints of the top, one file a mode
-``kampar_edt.views.sdc``                   the functional constraints the models were timed with
-``kampar_engine.gds``, ``.lef``, ``.v``,   the same views of the partition
-``.spef``, ``_{slow,typ,fast}.lib``,
-``.{func,shift}.sdc``
-========================================== ===================================================
+============================================= =====================================================
+File                                          Contents
+============================================= =====================================================
+``kampar_edt.gds``                            the top with the four partitions merged
+``kampar_edt.lef``                            abstract of the top
+``kampar_edt_{slow,typ,fast}.lib``            timing model of the top, one corner a file
+``kampar_edt.v``                              routed, scan-inserted netlist of the top
+``kampar_edt.spef``                           parasitics of the top, nominal extraction
+``kampar_edt_{slow,fast}.spef``               parasitics of the top at the slow and fast corners
+``kampar_edt.{func,shift}.sdc``               constraints of the top, one file a mode
+``kampar_edt.views.sdc``                      the functional constraints the models were timed with
+``kampar_engine.{gds,lef,v}``                 layout, abstract and netlist of the partition
+``kampar_engine.spef``, ``_{slow,fast}.spef`` parasitics of the partition
+``kampar_engine_{slow,typ,fast}.lib``         timing model of the partition
+``kampar_engine.{func,shift}.sdc``            constraints of the partition
+============================================= =====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The present set was written from the databases of
-2026-12-23-top-5 and 2026-12-23-engine-9 with the commands of ``make
-handoff`` run by hand, because ``make handoff`` first rebuilds the top with
-the scripts of 2026-12-23-top-4, which have not been seen to finish.
+``fast_1p32V_m40C``. The present set was written by ``make handoff`` in
+2026-12-23-signoff-1, from that run's top and from the partition's database of
+2026-12-23-engine-18.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -446,52 +475,98 @@ therefore model functional mode only. Shift mode must be timed from the
 netlist, the parasitics and the shift constraints.
 
 Use the slow model for setup and the fast model for hold, each with the
-matching corner of the chip. The sessions that wrote the top's models report
-the same worst slacks as sign-off (setup -0.69 ns slow, hold -0.23 ns fast,
-2026-12-23-top-5), but a model holds only the paths at the block's boundary.
-These internal misses therefore do not show in chip timing that reads
-``kampar_edt_*.lib``. Timing the top itself uses its netlist and parasitics
-with ``kampar_engine_*.lib`` for the partitions, as sign-off does, or both
-netlists flat with four copies of the partition's parasitics, as ``make
-report`` does. Flat hold at the fast corner was 0.041 ns worse than the top's
-own figure (2026-12-23-top-5).
+matching corner of the chip. A model holds only the paths at the block's
+boundary, so chip timing that reads ``kampar_edt_*.lib`` does not see the
+block's internal paths. Those are covered by the sign-off of each level. The
+top's times its netlist and parasitics with ``kampar_engine_*.lib`` for the
+partitions (setup +0.075 ns slow, hold +0.004 ns fast in shift mode,
+2026-12-23-signoff-1), and the partition's times its own layout (setup
++0.006 ns slow, hold +0.033 ns fast, 2026-12-23-engine-18). In
+2026-12-23-top-5, the last run that compared them,
+the sessions that wrote the top's models reported the same worst slacks as
+that run's sign-off.
+
+``make report`` times both netlists flat, with four copies of the partition's
+parasitics and the constraints as sign-off resolved them on the top (Port
+timing). At commit ``7a7ac64`` on the databases of 2026-12-23-signoff-1, flat
+setup is +0.006 ns at the slow corner and flat hold +0.033 ns at the fast
+corner. Both worst paths lie inside the partitions and equal the partition's
+own figures (2026-12-23-engine-18), where the top's own are +0.075 ns and
++0.083 ns in functional mode. The paths across the partition pins, from the
+same report:
+
+============= ====================== ===================== ====================== =====================
+Partition     Inputs, setup slow     Inputs, hold fast     Outputs, setup slow    Outputs, hold fast
+============= ====================== ===================== ====================== =====================
+``u_engine0`` +1.702                 +0.094                +3.165                 +0.616
+``u_engine1`` +1.352                 +0.038                +1.334                 +0.734
+``u_engine2`` +0.275                 +0.044                +3.323                 +0.662
+``u_engine3`` +0.622                 +0.113                +2.515                 +0.657
+============= ====================== ===================== ====================== =====================
+
+Slacks in ns. The worst input setup path of every engine ends in its read
+FIFO (``u_read_fifo.data_q``) and starts at the tile buffer's
+``column_returned`` or ``bist_returned`` registers.
 
 Abstracts
 ~~~~~~~~~
 
 Both abstracts are written by ``write_abstract_lef -bloat_occupied_layers``.
-The top's obstructs every layer from Metal1 to TopMetal2 from y = 10.71 um to
-the top of the ``clk`` pin, so no chip net can pass over the block. The
-partition's abstract is 1,368.48 x 684.18 um with its 256 signal pins on Metal4
-along its south edge, ``clk`` at the middle of that edge, and its supply pins
-on TopMetal1.
+In the top's abstract of 2026-12-23-top-5, the last that was read, the
+obstructions covered every layer from Metal1 to TopMetal2 above y = 10.71 um,
+so no chip net can pass over the block. The partition's abstract is 1,391.04 x
+695.52 um (the die of 2026-12-23-engine-18), with its 256 signal pins,
+``clk`` among them, on Metal4 along its south edge, ``clk`` at the middle of
+that edge, and its supply pins on TopMetal1.
 
-Neither abstract carries antenna data.
-``build/kampar_engine/kampar_engine.lef`` (sha256 ``e3d4d373...``, the
-partition of 2026-12-23-engine-9) has no ``ANTENNA*`` statement on any pin, and
-neither has ``kampar_edt.lef``. The top makes up for the partition's missing
-data by placing an antenna diode beside every partition input and beside every
-gate that a partition output drives (1,554 diodes in the routed database of
-2026-12-23-top-3, finished in top-5), and its sign-off notes the partition's
-inputs as not checked. Chip wires to the top's pins are unchecked in the same
-way. The chip must check them in an antenna run on the merged layout, or
-protect each input of the block with a diode.
+From commit ``a4ad7c7`` on, the partition's abstract carries antenna data
+taken from its layout. ``flow/engine/abstract.tcl`` adds to every signal pin
+that reaches a cell inside the partition:
+
+==================== ================================================================
+Statement            Value
+==================== ================================================================
+``ANTENNAMODEL``     ``OXIDE1``, written with the gate area
+``ANTENNAGATEAREA``  sum of the gate areas of every cell pin on the pin's net inside
+                     the partition, from the cells' own LEF
+``ANTENNADIFFAREA``  sum of the diffusion areas on that net, which are those of its
+                     driver and its antenna diodes
+==================== ================================================================
+
+The stack macros' pins are counted from their own LEF in the same way. An
+input that no cell reads gets no statement, and the script names such inputs
+in its log. It stops if a cell pin on a pin's net is missing from the LEF
+files that it reads, or if any other signal pin is left without an area. The
+top reads these areas, so its antenna repair at global route and after
+detailed route sees the wires that it adds to the partitions' pins, and it no
+longer places a diode at every partition pin.
+
+The top's abstract is written by ``write_abstract_lef`` alone and carries no
+antenna data. Chip wires to the top's pins are therefore not checked against
+the gates behind them. The chip must check them in an antenna run on the
+merged layout, or protect each input of the block with a diode.
 
 Open items
 ----------
 
-These items stand against the block as delivered and are listed in
-``signoff/pending`` or the README.
+These items stand against the block as delivered. The misses of sign-off are
+listed in ``signoff/pending``.
 
-* Setup -0.686 ns at the slow corner, from ``bist_buffer_valid`` to a buffer
-  macro input, and hold -0.239 ns at the fast corner on the window-event
-  crossing (2026-12-23-top-5), both for the repair after routing.
-* Port skew at the ``clk`` port registers of 0.886 ns against 0.5 ns,
-  ``scan_out[8]`` output setup and ``bist_dout[56]`` output hold, as above.
-* Slew over the limit on 7 pins (worst 2.656 ns against 2.507 ns) and
-  capacitance on 10 pins (worst 328 fF against 300 fF), slow corner.
-* One antenna net, ``_01164_`` on Metal2, ratio 231 against 200.
-* The ``clk`` pin shape is 0.4 x 2.0 um centred on the north edge, so it
-  reaches 1.0 um beyond the die (y 2,323.7 to 2,325.7 um), and the top's
-  obstructions reach the same height. The chip must keep that strip clear
-  until the pin is moved inside the die.
+* The top's sign-off in 2026-12-23-signoff-1 is a SIGNOFF FAIL on one antenna
+  net, ``net11974`` on Metal2 at ``u_output_packer.issue_count[5]``
+  ``RESET_B`` (ratio 243.5 against 200), a reset buffer that drives flip-flops
+  400 um apart. From commit ``e135019`` on, the top's repair after routing
+  moves the loads around such a pin behind a buffer of their own. One trial
+  round of it on the routed top of 2026-12-23-signoff-1 left 0 antenna nets
+  and 0 router markers, with setup +0.104 ns at the slow corner and hold
+  +0.082 ns at the fast corner (the repair's own report on its extraction).
+  No sign-off run has checked that change yet.
+* The run of ``make signoff`` from an empty build folder has not been made.
+  2026-12-23-signoff-1 reused the partition's stages of 2026-12-23-engine-18.
+  The block is signed off only when one such run gives SIGNOFF PASS at both
+  levels and the project's own reports pass.
+* The margins are thin. The partition meets setup by 0.006 ns
+  (2026-12-23-engine-18), and the widest ``clk`` port register lies 0.493 ns
+  from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
+* The scan chains were last shifted through in simulation on the placed
+  netlists of 2026-12-22-engine-3 and 2026-12-22-top-1 (Scan and test).

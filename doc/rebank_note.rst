@@ -53,30 +53,31 @@ Edge Stage                                                         Place
 
 The directed latency test measured four cycles at every engine port in both
 passes, and the workload window took 18,959 cycles against 28,000 (``make
-report`` after 2026-12-23-top-5, RTL simulation).
+report`` in 2026-12-23-signoff-1, RTL simulation).
 
 Crossing the macro rows
 -----------------------
 
 The macro rows block Metal1 to Metal4, so every north-south wire crosses them
 on Metal2 or Metal4 in the 240 um spine or in the 40 um lanes at the row ends.
-The plan of record returns read data per macro row. Each row combines its four
-read-data registers into one 64-bit return in its own channel, and one return
-crosses the spine in each direction, about 405 crossing signals on 40% of the
-spine's 1,000 tracks. The RTL frozen at ``0c6de54`` builds the eight-way select
-as one OR tree over all eight registers, and a change to the per-row return is
-being made because of the count below. The crossing count will be measured
-again once that change is routed.
+Each row combines its four read-data registers into one 64-bit row word in its
+own channel, and one row word crosses the spine in each direction. The RTL
+counts 409 crossing signals by its structure, 41% of the spine's 1,000 tracks.
+The first RTL built the eight-way select as one OR tree over all eight
+registers, and the per-row return replaced it (run 2026-12-23-rtl-2).
 
-The last measurement is that of 2026-12-22-top-1, an estimate on provisional
-partition views. About 820 nets crossed the macro rows, twice the plan's
-figure, most of the excess from the eight-way return. About 440 of them have
-all their pins west or east of the spine and can take the end lanes. Global
-routing left no overflow in the spine or its mouths, with a mean use of 90.7%
-of the spine's grid cells and 52 cells at 100%. With the reserves that speed up
-detailed routing the same placement overflowed 12,206 times, 915 of them in the
-spine. Global routes since then (2026-12-22-top-2 to 2026-12-23-top-4) have
-shown no overflow.
+========================== ========================= =====================================
+Nets across the macro rows OR tree, 2026-12-22-top-1 per-row return, 2026-12-23-signoff-1
+========================== ========================= =====================================
+functional                 about 820                 464 (318 spine, 146 lanes)
+against the plan's signals about 2 times             1.13 times (409)
+========================== ========================= =====================================
+
+Top-1 is an estimate on provisional partition views, and most of its excess
+came from the eight-way return. The figures of 2026-12-23-signoff-1 come from
+the channel report at commit ``e135019``, which counts the nets on the routed
+wires of that run's top, with 4 scan and 8 clock nets besides. That run's global
+route had no overflow and its detailed route ended with no router markers.
 
 Area
 ----
@@ -88,10 +89,11 @@ macro area               1,055,785 um2            1,200,819 um2 (+13.7%)
 read-data registers      256 flops                512 flops
 ======================== ======================== ==========================
 
-Macro areas follow from the macros' LEF sizes, and the routed top of
-2026-12-23-top-5 holds the 1,200,819 um2 of buffer macros. Its outline,
-3,487.68 x 2,324.70 um, is 47.68 um (1.4%) wider than the plan's because the
-end lanes grew from 16 to 40 um for the crossing nets (2026-12-22-top-1).
+Macro areas follow from the macros' LEF sizes. The routed top of
+2026-12-23-signoff-1 holds 5,070,804 um2 of macros, the eight buffer macros'
+1,200,819 um2 and the four partitions' 3,869,984 um2. Its outline, 3,487.68 x
+2,324.70 um, is 47.68 um (1.4%) wider than the plan's because the end lanes
+grew from 16 to 40 um for the crossing nets (2026-12-22-top-1).
 
 Ports
 -----
