@@ -141,6 +141,68 @@ foreach name $movable {
   [$block findInst $name] setPlacementStatus PLACED
 }
 
+# A pin that stays over the antenna rule after the router's repair rounds
+# sits at the far end of a long net: in run top-11 a reset buffer drove
+# flops 400 um apart, and the diodes that repair_antennas placed stood
+# 50 um from the pin, on another Metal2 piece. The loads around such a pin
+# move behind a buffer of their own, so that the long wire ends at its
+# input.
+proc eco_antenna_pins {report} {
+  set pins {}
+  set pin ""
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \(} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  close $channel
+  return $pins
+}
+
+set antenna_split 0
+proc eco_antenna_split {report} {
+  set pins [eco_antenna_pins $report]
+  foreach pin $pins {
+    lassign $pin inst_name mterm
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name, named by check_antennas"
+    }
+    set iterm [$inst findITerm $mterm]
+    if {[string match "${::prefix}_antenna_*" [[$iterm getNet] getName]]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set near {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        continue
+      }
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= 60 * $::dbu} {
+        lappend near $load
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+    }
+    set count [llength $near]
+    set name ${::prefix}_antenna_[incr ::antenna_split]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $near {eco_pin $load}] \
+      -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+    puts "eco: $count loads around $inst_name/$mterm behind $name, for the antenna rule"
+  }
+  return [llength $pins]
+}
+
+check_antennas -report_file $reports/${eco_output}_antennas_in.rpt
+eco_antenna_split $reports/${eco_output}_antennas_in.rpt
+
 # Cells that the repair has not changed are locked, so that the legalizer
 # moves only new and resized ones. In a trial on the routed database of run
 # top-3, neighbours moved in the spine left the router with about 90
@@ -313,58 +375,6 @@ top_partition_pin_hold ${prefix}_pin_hold
 repair_timing -hold -hold_margin 0.08
 eco_repair_drivers 1
 
-# A pin that stays over the antenna rule after the router's repair rounds
-# sits at the far end of a long net: in run top-11 a reset buffer drove
-# flops 400 um apart, and the diodes that repair_antennas placed stood
-# 50 um from the pin, on another Metal2 piece. The loads around such a pin
-# move behind a buffer of their own, so that the long wire ends at its
-# input.
-proc eco_antenna_pins {report} {
-  set pins {}
-  set pin ""
-  set channel [open $report r]
-  while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \(} $line -> inst mterm]} {
-      set pin [list $inst $mterm]
-    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  close $channel
-  return $pins
-}
-
-set antenna_split 0
-check_antennas -report_file $reports/${eco_output}_antennas_in.rpt
-foreach pin [eco_antenna_pins $reports/${eco_output}_antennas_in.rpt] {
-  lassign $pin inst_name mterm
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $inst_name, named by check_antennas"
-  }
-  set iterm [$inst findITerm $mterm]
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set near {}
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach load [[$iterm getNet] getITerms] {
-    if {[$load isOutputSignal] || [[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-      continue
-    }
-    lassign [$load getAvgXY] found x y
-    if {abs($x - $pin_x) + abs($y - $pin_y) <= 60 * $dbu} {
-      lappend near $load
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-  }
-  set count [llength $near]
-  set name ${prefix}_antenna_[incr antenna_split]
-  insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $near {eco_pin $load}] \
-    -buffer_name $name -net_name ${name}_net \
-    -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
-  puts "eco: $count loads around $inst_name/$mterm behind $name, for the antenna rule"
-}
 global_connect
 
 # legalize new and resized cells only
@@ -377,39 +387,44 @@ foreach name $movable {
 # Every net whose pins changed or whose cells moved is routed again. The
 # resizer has already taken the wires off most of them, and the rest lose
 # theirs here.
-set cells_after [eco_cells]
-set nets_after [eco_nets]
-set added 0
-set changed_cells [dict create]
-dict for {name state} $cells_after {
-  if {![dict exists $cells_before $name]} {
-    incr added
-    dict set changed_cells $name 1
-  } elseif {[dict get $cells_before $name] ne $state} {
-    dict set changed_cells $name 1
-  }
-}
-set rerouted 0
-set unwired 0
-dict for {name pins} $nets_after {
-  set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-  foreach pin $pins {
-    if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
-      set changed 1
+proc eco_unwire_changed {cells_before nets_before} {
+  set cells_after [eco_cells]
+  set nets_after [eco_nets]
+  set added 0
+  set changed_cells [dict create]
+  dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      incr added
+      dict set changed_cells $name 1
+    } elseif {[dict get $cells_before $name] ne $state} {
+      dict set changed_cells $name 1
     }
   }
-  if {!$changed} {
-    continue
+  set rerouted 0
+  set unwired 0
+  dict for {name pins} $nets_after {
+    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
+    foreach pin $pins {
+      if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
+        set changed 1
+      }
+    }
+    if {!$changed} {
+      continue
+    }
+    incr rerouted
+    set net [$::block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unwired
+    }
   }
-  incr rerouted
-  set net [$block findNet $name]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unwired
-  }
+  set moved [expr {[dict size $changed_cells] - $added}]
+  puts "eco: $added cells added, $moved resized or moved, $rerouted nets to route again, $unwired of them unwired here"
+  return [list $added $moved $rerouted]
 }
-set moved [expr {[dict size $changed_cells] - $added}]
-puts "eco: $added cells added, $moved resized or moved, $rerouted nets to route again, $unwired of them unwired here"
+
+lassign [eco_unwire_changed $cells_before $nets_before] added moved rerouted
 global_route -end_incremental -congestion_report_file $reports/${eco_output}_congestion.rpt
 set repaired [clock seconds]
 
@@ -426,14 +441,36 @@ set route_args [list -output_drc $reports/${eco_output}_drc.rpt -output_maze $to
 detailed_route {*}$route_args
 set routed [clock seconds]
 
-# Antennas after the reroute. Each round reroutes the die again (10 to 15
-# minutes at the top), so at most two are run and what is left is reported.
-# A margin of 10% left two nets over the rule in run top-11, at ratios of 243
-# and 309, so the margin is that of the global route.
-set antenna_rounds 2
+# Antennas after the reroute. The first round places diodes, with the margin
+# of the global route, since 10% left two nets over the rule in run top-11.
+# A pin still over the rule then gets its loads split off as above: in run
+# top-13 the second repair round left bist_buffer_data[9], 800 um long, at a
+# ratio of 272 after two rounds of diodes.
+set antenna_rounds 3
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 30
+  if {$round == 1} {
+    repair_antennas -iterations 1 -ratio_margin 30
+  } else {
+    check_antennas -report_file $reports/${eco_output}_antennas_$round.rpt
+    set cells_before [eco_cells]
+    set nets_before [eco_nets]
+    set placed {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend placed $inst
+      }
+    }
+    global_route -start_incremental
+    eco_antenna_split $reports/${eco_output}_antennas_$round.rpt
+    detailed_placement -max_displacement {1000 600}
+    foreach inst $placed {
+      $inst setPlacementStatus PLACED
+    }
+    eco_unwire_changed $cells_before $nets_before
+    global_route -end_incremental
+  }
   filler_placement $fillers
   global_connect
   check_placement -verbose
