@@ -50,4 +50,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-23-signoff-1           both           sign-off runs   +0.075     0         +0.004 0          0     see record   ``7bfeaea``, make signoff
 2026-12-23-latency-1           both           gate-level      n/a        n/a       n/a    n/a        n/a   n/a          ``d232777`` on the netlists
                                               simulation                                                                of signoff-1
+2026-12-23-top-13              kampar_edt     SIGNOFF PASS    +0.075     0         +0.004 0          0     see record   ``e50402c``, antenna split,
+                                                                                                                        top-11's routed database
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
