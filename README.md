@@ -13,7 +13,7 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The routed top (run 2026-12-23-signoff-1): engines 0 and 1 in the north row, 2
+The routed top (run 2026-12-23-top-13): engines 0 and 1 in the north row, 2
 and 3 mirrored in the south row, the eight buffer macros back to back in two
 rows split by the 240 um spine, the port logic in the channels and strips.
 
@@ -25,48 +25,52 @@ between them and the tile-buffer port on the south edge.
 
 ## Status
 
-The design is **not signed off**. In one `make signoff` run (record
-2026-12-23-signoff-1) the partition `kampar_engine` gives SIGNOFF PASS at its
-frozen outline, and the top `kampar_edt` meets setup, hold, port skew, clock
-slew, slew, capacitance, DRC, LVS, equivalence, IR drop and the gate-level
-runs, but one antenna net stays over the rule and the project's flat timing
-report fails. Every miss stands in `signoff/pending`. That run reused the
-partition's current stages, so the run from an empty build folder is still to
-be made.
+Both levels give SIGNOFF PASS at their frozen outlines with the pending list
+empty: the top `kampar_edt` in run 2026-12-23-top-13 (commit `e50402c`), on
+the partition `kampar_engine` of engine-18, whose sign-off ran again unchanged
+at `e135019` with the same figures. The run of `make release` (the whole flow
+and both sign-off runs with the release bars) from a clean checkout with an
+empty build folder was started at `e53d431` and has no result yet, so release
+1.0 is not made and the hand-off views of that run do not exist yet.
 
 The RTL is frozen at `0c6de54`, and the top's tile buffer, bank arbiter and
 BIST port changed after it (see RTL freeze below).
 
 | Target (specification) | Limit | Measured | Run | Commit | State |
 |---|---|---|---|---|---|
-| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 2026-12-23-signoff-1 (database of engine-18) | `7bfeaea` | met |
+| `signoff run` whole, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 2026-12-23-top-13 (database of engine-18) | `e135019` | met |
 | Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.006 ns | 2026-12-23-engine-18 | `a4ad7c7` | met, 6 ps of margin |
 | Hold, partition, fast corner | 0 | +0.033 ns | 2026-12-23-engine-18 | `a4ad7c7` | met |
 | Partition utilization (cells and macros over core) | 56% | 56.0% (`make report`), die 967,496 um2 against the goal 967,500 | 2026-12-23-signoff-1 | `7bfeaea` | met |
-| `signoff run` whole, top | SIGNOFF PASS | SIGNOFF FAIL: 1 antenna net (ratio 243.5 against 200); slack and clocks failed only on stale pending rows, now removed | 2026-12-23-signoff-1 | `7bfeaea` | open |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | 2026-12-23-signoff-1 | `7bfeaea` | met |
-| Hold, top, every corner | 0 | +0.004 ns | 2026-12-23-signoff-1 | `7bfeaea` | met |
-| Port skew at the top's port registers | 0.5 ns | passes at every corner | 2026-12-23-signoff-1 | `7bfeaea` | met |
-| Flat timing across both levels | 0 | setup -0.699 ns slow, hold -0.150 ns fast (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | open, cause not read |
+| `signoff run` whole, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, 0 antenna nets | 2026-12-23-top-13 | `e50402c` | met |
+| Top die area | 8,108,000 um2 | 8,107,810 um2 | 2026-12-23-top-13 | `e50402c` | met |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | 2026-12-23-top-13 | `e50402c` | met |
+| Hold, top, every corner and mode | 0 | +0.004 ns (shift mode, fast); functional fast +0.083 ns | 2026-12-23-top-13 | `e50402c` | met, 4 ps of margin |
+| Port skew at the top's port registers | 0.5 ns | passes at every corner | 2026-12-23-top-13 | `e50402c` | met |
+| Flat timing across both levels | 0 | setup +0.006 ns slow, hold +0.033 ns fast, both inside a partition (`make report-flat-timing`) | on the databases of 2026-12-23-signoff-1 | `7a7ac64` | met |
 | Static IR drop per rail, both levels summed | 3% | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
 | Plain channel between partitions | 30 um | PASS (`make report`) | 2026-12-23-signoff-1 | `7bfeaea` | met |
+| Nets across the macro rows (plan's count) | 409 signals | 464 functional nets (318 spine, 146 end lanes), `make report-channels` | on the top of 2026-12-23-signoff-1 | `e135019` | reported, 1.13 times the plan |
 | Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and on the routed netlists | `make report-latency`, 2026-12-23-latency-1 on the netlists of signoff-1 | `d232777` | met in RTL and gate-level simulation |
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, on the RTL and on the routed netlists | `make report-latency`, 2026-12-23-latency-1 on the netlists of signoff-1 | `d232777` | met in RTL and gate-level simulation |
 | Coverage, lines and branches | 90% | top 98.4% and 98.0% (rtl-2), partition 97.8% and 97.5% | `function-top`, `function-engine` | `7e70657`, `0c6de54` | met |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | 2026-12-23-signoff-1 | `7bfeaea` | within the ceiling |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | 2026-12-23-top-13 | `e50402c` | within the ceiling |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | 2026-12-23-engine-18 | `a4ad7c7` | within the ceiling |
 
 Closed: the specification, the review table, the reference model, the RTL;
-the testbench with gate-level runs of both levels; the directed latency test;
-proofs for two partition mutant survivors; constraints of both levels and
-modes; the partition signed off at its frozen outline; the top's detailed
-route converging on the per-row read return; the top's repair after routing
-(setup, hold at three corners, slew, capacitance); hand-off views written by
-`make handoff` in the run above.
+the testbench with gate-level runs of both levels; the directed latency test
+on the RTL and the routed netlists; proofs for two partition mutant survivors;
+constraints of both levels and modes; both levels signed off at their frozen
+outlines; the top's repair after routing (setup, hold at three corners, slew,
+capacitance, antennas); flat timing across the levels.
 
-Open: one antenna net of the top; flat timing across the levels; the run of
-`make signoff` from an empty build folder; the partition's setup margin of
-6 ps. Layout pictures: the routed top and partition are from the run above.
+Open: the `make release` run from a clean checkout, and with it release 1.0
+and the hand-off views from that run (the views of `build/handoff` were last
+written by signoff-1, before the last antenna repair). The margins are thin:
+partition setup 6 ps, top hold 4 ps.
+
+Layout pictures: the routed top is from top-13, the routed partition from
+engine-18.
 
 ### RTL freeze
 
@@ -75,13 +79,14 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 The outlines that join the limits as goals:
 
-| Level | Outline now (die) | Outline at the goal (die) | Basis |
+| Level | Outline (die) | Goal | Basis |
 |---|---|---|---|
-| `kampar_engine` | 1,368.48 x 684.18 um, 58% | 1,391.04 x 695.52 um, core 2,866 sites x 180 rows, 56.2% | design area 526,313 um2 of engine-9 at 56%, 2:1 |
-| `kampar_edt` | 3,487.68 x 2,324.70 um | 3,487.68 x 2,324.70 um | 3:2, width set by the buffer macro rows and spine |
+| `kampar_engine` | 1,391.04 x 695.52 um, core 2,866 sites x 180 rows, 56.0% placed | 967,500 um2 | design area 526,313 um2 of engine-9 at 56%, 2:1 |
+| `kampar_edt` | 3,487.68 x 2,324.70 um | 8,108,000 um2 | 3:2, width set by the buffer macro rows and spine |
 
-The present build keeps the 1,368.48 x 684.18 um partition. The goal
-outline narrows the channels beside the partition rows from 271.7 to 260.4 um.
+Both levels are built at these outlines since commit `a4ad7c7`. The
+partition's outline narrowed the channels beside the partition rows from
+271.7 to 260.4 um.
 
 After the freeze the top's tile buffer, bank arbiter and BIST port changed,
 with the new wrapper `kampar_keep_buffer` (run record 2026-12-23-rtl-2,
@@ -116,38 +121,39 @@ row valid is new.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- The partition's setup margin is +0.03 ns and depends on the route: the
-  build loop's registers spread over about 850 um along the stack macros'
-  edge, and 35 registers are clocked about 0.1 ns late to meet setup
-  (engine-9). A placement region for the build loop has not been tried.
-- The partition's global-route estimate reads about 0.5 ns worse than its
-  extraction; the cause was not found, so repair at global route adds area.
+- The partition's setup margin is +0.006 ns and rests on useful skew: about
+  140 registers of the build loop are clocked late, and the loop spreads
+  along the stack macros' edge (engine-18). A placement region for the build
+  loop has not been tried.
+- The top's hold margin is +0.004 ns, in shift mode at the fast corner
+  (top-13).
+- The partition's global-route estimate reads worse than its extraction. The
+  comparison of engine-12 found the same mean wire delay and the difference in
+  the slew of a few long nets of repair buffers (engine-11 record); it is
+  repaired against, not removed.
 - The `moves` branch of `kampar_engine_build` is never taken and the
   divider's drop logic changes no output, both proved by `make prove-engine`.
   The RTL is frozen, so the dead logic stays and the branch's four arms stay
   uncovered. Both survivors still count as survivors in sign-off's draws.
-- About 820 nets crossed the macro rows at top-1 against the plan's 410,
-  mostly the eight-way read broadcast built as one OR tree. The RTL of rtl-2
-  merges per row and counts 409 by its structure, 112 of them the stack BIST
-  data of engines 2 and 3. No placed top has measured it yet.
-- rtl-2 adds two single-cycle paths across the spine that no placement has
-  timed: the south row's read-data registers to the BIST output register, and
-  the north channel's BIST stage to the south row's macro pins.
+- 464 functional nets cross the macro rows against the plan's 409 signals
+  (1.13 times, channel report at `e135019`). The excess was not broken down.
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
-- Each antenna round after the top's detailed route reroutes most of the die
-  (126, 8, 2 and 1 nets in turn at top-3, 78 minutes in all), and top-4's
-  detailed route held 5 to 8 router markers from its 19th iteration on.
-- The partitions' scan outputs of the south row cross the die to north-edge
-  pins with half a period of budget (top-4).
+- The top's antenna repair splits the loads around a pin still over the rule
+  behind a buffer. Where the pin is the only load near it, the split only moves
+  the end of the long wire to the new buffer's input; top-13 converged after
+  three such splits, but a diode at the pin or a buffer midway along the wire
+  would be the sound repair (top-13 record).
+- The scan shift simulation of the top (`make test-scan-top`) last ran on the
+  placed top of top-1; `make signoff` does not run it.
 
 ## Layout
 
 | Level | Outline | Picture |
 |---|---|---|
 | `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [routed](doc/images/kampar_edt_route.png), [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
-| `kampar_engine` | 1,368.48 x 684.18 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
+| `kampar_engine` | 1,391.04 x 695.52 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
 
 The pictures are copied from the flow's reports by `make pictures`.
 
