@@ -12,17 +12,16 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-The block is not signed off. In the ``make signoff`` run 2026-12-23-signoff-1
-(commit ``7bfeaea``) the partition gave SIGNOFF PASS on the database of
-2026-12-23-engine-18, and the top gave SIGNOFF FAIL on one antenna net and on
-two rows of its pending list that had nothing left to cover. In that run the
-top met setup, hold at every corner, port skew, clock slew, slew, capacitance,
-DRC, LVS, equivalence, static IR drop and the gate-level runs. The run that
-can sign off the design, from an empty build folder, has not been made (Open
-items). Figures come from 2026-12-23-signoff-1 or its databases unless another
-run is named, and describe the block as it now stands, not a signed-off
-result. Figures that rest on the partition's timing model or power figure
-rather than its layout are marked as estimates.
+Both levels give SIGNOFF PASS with nothing pending: the top in run
+2026-12-23-top-13 (commit ``e50402c``), on the partition of
+2026-12-23-engine-18, whose own sign-off ran again at ``e135019``. The run of
+``make release`` from a clean checkout with an empty build folder, which gives
+release 1.0 and its hand-off views, has no result yet (Open items). Unless
+another run is named, figures come from the ``make signoff`` run
+2026-12-23-signoff-1 (commit ``7bfeaea``) or its databases, whose top differs
+from top-13 only by the repair after routing. Figures that rest on the
+partition's timing model or power figure rather than its layout are marked as
+estimates.
 
 Pins and edges
 --------------
@@ -552,21 +551,16 @@ Open items
 These items stand against the block as delivered. The misses of sign-off are
 listed in ``signoff/pending``.
 
-* The top's sign-off in 2026-12-23-signoff-1 is a SIGNOFF FAIL on one antenna
-  net, ``net11974`` on Metal2 at ``u_output_packer.issue_count[5]``
-  ``RESET_B`` (ratio 243.5 against 200), a reset buffer that drives flip-flops
-  400 um apart. From commit ``e135019`` on, the top's repair after routing
-  moves the loads around such a pin behind a buffer of their own. One trial
-  round of it on the routed top of 2026-12-23-signoff-1 left 0 antenna nets
-  and 0 router markers, with setup +0.104 ns at the slow corner and hold
-  +0.082 ns at the fast corner (the repair's own report on its extraction).
-  No sign-off run has checked that change yet.
-* The run of ``make signoff`` from an empty build folder has not been made.
-  2026-12-23-signoff-1 reused the partition's stages of 2026-12-23-engine-18.
-  The block is signed off only when one such run gives SIGNOFF PASS at both
-  levels and the project's own reports pass.
+* One antenna net of signoff-1 (``net11974``, a reset buffer driving
+  flip-flops 400 um apart) is repaired from commit ``e135019`` on by moving
+  the loads around such a pin behind a buffer of their own. Top-13 gives 0
+  antenna nets with it.
+* The run of ``make release`` from an empty build folder has no result yet.
+  The hand-off views in ``build/handoff`` of the project's own build are those
+  of 2026-12-23-signoff-1, before that repair.
 * The margins are thin. The partition meets setup by 0.006 ns
-  (2026-12-23-engine-18), and the widest ``clk`` port register lies 0.493 ns
-  from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
+  (2026-12-23-engine-18), the top meets hold by 0.004 ns in shift mode at the
+  fast corner (2026-12-23-top-13), and the widest ``clk`` port register lies
+  0.493 ns from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
 * The scan chains were last shifted through in simulation on the placed
   netlists of 2026-12-22-engine-3 and 2026-12-22-top-1 (Scan and test).
