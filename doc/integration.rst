@@ -12,16 +12,15 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-Both levels give SIGNOFF PASS with nothing pending: the top in run
-2026-12-23-top-13 (commit ``e50402c``), on the partition of
-2026-12-23-engine-18, whose own sign-off ran again at ``e135019``. The run of
-``make release`` from a clean checkout with an empty build folder, which gives
-release 1.0 and its hand-off views, has no result yet (Open items). Unless
-another run is named, figures come from the ``make signoff`` run
-2026-12-23-signoff-1 (commit ``7bfeaea``) or its databases, whose top differs
-from top-13 only by the repair after routing. Figures that rest on the
-partition's timing model or power figure rather than its layout are marked as
-estimates.
+Release 1.0 is signed off. One run of ``make release`` from a clean checkout
+of commit ``e53d431`` with an empty build folder (2026-12-23-release-1) gave
+SIGNOFF PASS at the release bars for both levels, and its own reports and
+hand-off views come from the same run. Its databases are byte-identical to
+those of 2026-12-23-engine-18 and 2026-12-23-top-13. Unless another run is
+named, other figures come from the ``make signoff`` run 2026-12-23-signoff-1
+(commit ``7bfeaea``) or its databases, whose top differs from the release only
+by the repair after routing. Figures that rest on the partition's timing model
+or power figure rather than its layout are marked as estimates.
 
 Pins and edges
 --------------
@@ -455,9 +454,8 @@ File                                          Contents
 ============================================= =====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The present set was written by ``make handoff`` in
-2026-12-23-signoff-1, from that run's top and from the partition's database of
-2026-12-23-engine-18.
+``fast_1p32V_m40C``. The released set was written by ``make handoff`` in
+2026-12-23-release-1.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -548,19 +546,12 @@ merged layout, or protect each input of the block with a diode.
 Open items
 ----------
 
-These items stand against the block as delivered. The misses of sign-off are
-listed in ``signoff/pending``.
+These items stand against the block as delivered. Nothing is pending at
+sign-off (``signoff/pending`` is empty).
 
-* One antenna net of signoff-1 (``net11974``, a reset buffer driving
-  flip-flops 400 um apart) is repaired from commit ``e135019`` on by moving
-  the loads around such a pin behind a buffer of their own. Top-13 gives 0
-  antenna nets with it.
-* The run of ``make release`` from an empty build folder has no result yet.
-  The hand-off views in ``build/handoff`` of the project's own build are those
-  of 2026-12-23-signoff-1, before that repair.
 * The margins are thin. The partition meets setup by 0.006 ns
-  (2026-12-23-engine-18), the top meets hold by 0.004 ns in shift mode at the
-  fast corner (2026-12-23-top-13), and the widest ``clk`` port register lies
+  (2026-12-23-release-1), the top meets hold by 0.004 ns in shift mode at the
+  fast corner (2026-12-23-release-1), and the widest ``clk`` port register lies
   0.493 ns from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
 * The scan chains were last shifted through in simulation on the placed
   netlists of 2026-12-22-engine-3 and 2026-12-22-top-1 (Scan and test).

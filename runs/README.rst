@@ -52,4 +52,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                               simulation                                                                of signoff-1
 2026-12-23-top-13              kampar_edt     SIGNOFF PASS    +0.075     0         +0.004 0          0     see record   ``e50402c``, antenna split,
                                                                                                                         top-11's routed database
+2026-12-23-release-1           both           SIGNOFF PASS,   +0.075     0         +0.004 0          0     see record   ``e53d431``, make release
+                                              release                                                                   from a clean checkout
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
