@@ -767,8 +767,9 @@ The table is the RTL's count, taken from its structure (run 2026-12-23-rtl-2).
 It counts the signals between the north half (north row, north channel,
 engines 0 and 1, the north strips and the spine's arbiter core and sequencer)
 and the south half, with clocks left out. The top's own scan chains are
-stitched after placement and are not counted. The count on a placed top will
-come from the channel report.
+stitched after placement and are not counted. On the released top the
+channel report counts 464 functional nets across the macro rows, 318 in the
+spine and 146 in the end lanes (run 2026-12-23-release-1).
 
 .. list-table::
    :header-rows: 1
