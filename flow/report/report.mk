@@ -3,12 +3,12 @@ report_sta = sta -no_init -no_splash -threads 2 -exit
 report_openroad = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 2 -exit
 
 .PHONY: report report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels \
-        report-latency test-report
+        report-latency report-scan test-report
 
 # every report, each run even when one before it fails
 report:
 	@status=0; \
-	for target in report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels report-latency; do \
+	for target in report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels report-latency report-scan; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -50,6 +50,15 @@ report-latency:
 	$(MAKE) --no-print-directory test-latency || status=1; \
 	$(MAKE) --no-print-directory test-latency-gate || status=1; \
 	python3 flow/report/latency.py | tee $(report_dir)/latency.txt || status=1; \
+	exit $$status
+
+# scan shift through every chain of the routed databases of both levels
+report-scan:
+	@mkdir -p $(report_dir)
+	@status=0; \
+	for level in engine top; do \
+	  tests/scan/run.sh $$level routed 2>&1 | tee $(report_dir)/scan_$$level.txt || status=1; \
+	done; \
 	exit $$status
 
 # each report fails on a deliberately bad input

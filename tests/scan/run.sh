@@ -1,29 +1,40 @@
 #!/bin/bash
 # Scan shift through every chain of one level, on the netlist written from its
-# placed database. Usage: run.sh engine|top
+# placed or routed database. Usage: run.sh engine|top [placed|routed]
 set -u
 cd "$(dirname "$0")/../.."
 
 level=$1
-build=build/scan/$level
+stage=${2:-placed}
+build=build/scan/$level-$stage
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 mkdir -p $build
 
 case $level in
   engine)
-    database=build/kampar_engine/5_place.odb
+    placed=build/kampar_engine/5_place.odb
+    routed=build/kampar_engine/6_final.odb
     report=build/kampar_engine/logs/4_gpl.log
     define=
     stubs=tests/scan/macro_stubs.sv
     ;;
   top)
-    database=build/kampar_edt/3_3_detail_place.odb
+    placed=build/kampar_edt/3_3_detail_place.odb
+    routed=build/kampar_edt/6_final.odb
     report=build/kampar_edt/reports/scan_chains.txt
     define=-DSCAN_TOP
     stubs="tests/scan/macro_stubs.sv tests/scan/engine_stub.sv"
     ;;
   *)
-    echo "usage: $0 engine|top"
+    echo "usage: $0 engine|top [placed|routed]"
+    exit 2
+    ;;
+esac
+case $stage in
+  placed) database=$placed ;;
+  routed) database=$routed ;;
+  *)
+    echo "usage: $0 engine|top [placed|routed]"
     exit 2
     ;;
 esac
