@@ -54,4 +54,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         top-11's routed database
 2026-12-23-release-1           both           SIGNOFF PASS,   +0.075     0         +0.004 0          0     see record   ``e53d431``, make release
                                               release                                                                   from a clean checkout
+2026-12-23-probe-1             both           scan shift,     n/a        n/a       n/a    n/a        n/a   n/a          ``ee3d70a`` on the databases
+                                              antenna probe                                                             of release-1
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -145,8 +145,12 @@ Known weaknesses, found in the runs and not yet mended:
   the end of the long wire to the new buffer's input; top-13 converged after
   three such splits, but a diode at the pin or a buffer midway along the wire
   would be the sound repair (top-13 record).
-- The scan shift simulation of the top (`make test-scan-top`) last ran on the
-  placed top of top-1; `make signoff` does not run it.
+- Three gate inputs of the top read cumulative antenna ratios of 200.1 to
+  205.1 against the rule's 200 under a stricter reading of the kit's antenna
+  deck, in which only a diode protects a gate (2026-12-23-probe-1): an
+  or4 input on `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of
+  `u_bank1_even` and `bist_din[14]` of `u_engine1`. The kit's deck, which
+  sign-off runs, and the router's check pass them; no diode was added.
 
 ## Layout
 
@@ -155,12 +159,12 @@ Known weaknesses, found in the runs and not yet mended:
 | `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [routed](doc/images/kampar_edt_route.png), [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
 | `kampar_engine` | 1,391.04 x 695.52 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
 
-The pictures are copied from the flow's reports by `make pictures`. The
-routed pictures are from 2026-12-23-release-1; in the routed partition the two
+The pictures are copied from the flow's reports by `make pictures`, all from
+the databases of 2026-12-23-release-1 (the placement and congestion pictures
+made again from them in 2026-12-23-probe-1). In the routed partition the two
 stack macros face each other around their pin channel along the north edge,
 with the build loop and FIFOs between them and the tile-buffer port on the
-south edge. The placement and congestion pictures are from earlier builds of
-the same floorplans and were not made again.
+south edge.
 
 ## Use
 
@@ -195,13 +199,13 @@ any step failed. `make release` is the same run with the release bars
 |---|---|
 | `make views-engine` | partition to GDS (`build/kampar_engine/6_final.gds`), abstract and one timing view per corner |
 | `make top-finish` | top to GDS (`build/kampar_edt/6_final.gds`) on a copy of the partition's views |
-| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time on the RTL and the routed netlists, in `build/report` |
+| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time on the RTL and the routed netlists, scan shift through every chain of both routed databases, in `build/report` |
 | `make test-report` | each own report fed a bad input, expecting its failure |
 | `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, with `MANIFEST.sha256` |
 | `make pictures` | the layout pictures in `doc/images` |
 
 Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
-`make report-interclock`, `make test-scan-top`, `make test-latency-gate` (the
+`make report-interclock`, `make test-scan-top` (on the placed top), `make test-latency-gate` (the
 directed latency test on the routed netlists), `make prove-engine`.
 
 ## Documents
