@@ -56,4 +56,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                               release                                                                   from a clean checkout
 2026-12-23-probe-1             both           scan shift,     n/a        n/a       n/a    n/a        n/a   n/a          ``ee3d70a`` on the databases
                                               antenna probe                                                             of release-1
+2026-12-23-top-14              kampar_edt     SIGNOFF PASS    +0.075     0         +0.083 0          0     see record   ``62f58d1`` and hold repair
+                                                                                                                        on the reset pins
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -372,7 +372,17 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 # (edge_ready 0.6 ns ahead in run top-11) get clock delay here too.
 top_balance_port_registers ${prefix}_port_delay 1 0
 top_partition_pin_hold ${prefix}_pin_hold
+# In shift mode the reset pins are inputs in step with their clocks, with a
+# hold check to their synchronizers' first stages, which the functional
+# constraints leave out (0.004 ns at the fast corner in release-1). The
+# repair takes them with the shift mode's input delay.
+set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
+unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
+report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
 repair_timing -hold -hold_margin 0.08
+report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
+set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 eco_repair_drivers 1
 
 global_connect
