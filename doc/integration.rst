@@ -321,15 +321,17 @@ Chains    Level          Clock       Flip-flops          Pins
 4 to 7    ``u_engine1``  ``clk``     584, 585, 585, 585  north, east of engine 1
 8 to 11   ``u_engine2``  ``clk``     584, 585, 585, 585  south, between engines 2 and 3
 12 to 15  ``u_engine3``  ``clk``     584, 585, 585, 585  south, east of engine 3
-16 to 18  top            ``clk``     944, 945, 945       north-west strip
+16 to 18  top            ``clk``     950, 951, 951       north-west strip
 19        top            ``axi_clk`` 104                 north-east strip
 ========= ============== =========== =================== ===================================
 
-The lengths are those of the routed netlists of 2026-12-23-engine-9 and
-2026-12-23-top-5, and no later run has counted them. The chains were shifted
-through in simulation (``tests/scan``) on the placed netlists of
-2026-12-22-engine-3 and 2026-12-22-top-1, which had the same lengths. No scan
-shift simulation has run on the netlists of 2026-12-23-signoff-1.
+The lengths are those of the routed databases of 2026-12-23-release-1,
+through which every chain was shifted in simulation (``tests/scan``, run
+2026-12-23-probe-1); a copy with one chain link cut fails. ``make report``
+runs the same simulation on both routed databases in every ``make signoff``.
+The top's netlist there holds the partitions as empty cells, so chains 16 to
+19 are simulated alone and the partitions' chains in the partition's
+netlist.
 
 ============ ============= =========== ===================================================
 Mode         ``test_mode`` ``scan_en`` Effect
@@ -553,5 +555,9 @@ sign-off (``signoff/pending`` is empty).
   (2026-12-23-release-1), the top meets hold by 0.004 ns in shift mode at the
   fast corner (2026-12-23-release-1), and the widest ``clk`` port register lies
   0.493 ns from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
-* The scan chains were last shifted through in simulation on the placed
-  netlists of 2026-12-22-engine-3 and 2026-12-22-top-1 (Scan and test).
+* Under a stricter reading of the kit's antenna deck, in which only a diode
+  protects a gate, three gate inputs of the top read cumulative ratios of
+  200.1 to 205.1 against 200: an or4 input on
+  ``u_tile_buffer.packer_returned[3]``, ``A_DIN[14]`` of ``u_bank1_even``
+  and ``bist_din[14]`` of ``u_engine1`` (2026-12-23-probe-1). The kit's deck
+  and the router's check pass them.
