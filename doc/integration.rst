@@ -12,11 +12,14 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-Release 1.0 is signed off. One run of ``make release`` from a clean checkout
-of commit ``e53d431`` with an empty build folder (2026-12-23-release-1) gave
+Release 1.1 is signed off. One run of ``make release`` from a clean checkout
+of commit ``31884e8`` with an empty build folder (2026-12-23-release-2) gave
 SIGNOFF PASS at the release bars for both levels, and its own reports and
 hand-off views come from the same run. Its databases are byte-identical to
-those of 2026-12-23-engine-18 and 2026-12-23-top-13. Unless another run is
+those of 2026-12-23-engine-18 and 2026-12-23-top-14. Release 1.0
+(2026-12-23-release-1, tag ``v1.0``) differs only in the top's hold repair
+on the reset pins (top hold +0.004 ns there, +0.083 ns in release 1.1).
+Unless another run is
 named, other figures come from the ``make signoff`` run 2026-12-23-signoff-1
 (commit ``7bfeaea``) or its databases, whose top differs from the release only
 by the repair after routing. Figures that rest on the partition's timing model
@@ -227,7 +230,10 @@ synchronizer stage to half a core period (``set_max_delay 4.235
 stage cannot fail. In ``test_mode`` the synchronizers are bypassed and both
 resets come straight from the pins. The shift constraints time them as ports,
 ``rst_n`` against ``clk`` and ``axi_rst_n`` against ``axi_clk``, driven by the
-tester in step with the clock. The top's testbench applies each reset alone at
+tester in step with the clock. The top's repair after routing takes that
+shift-mode hold check too (2026-12-23-top-14), and in 2026-12-23-release-2
+the reset pins meet it with at least 0.08 ns at every corner. The top's
+testbench applies each reset alone at
 its minimum length in mid-window (``reset_core``, ``reset_axi``) and both
 together (``reset_both``). These runs passed in 2026-12-23-signoff-1 on the
 RTL and on the synthesized and routed netlists.
@@ -457,7 +463,7 @@ File                                          Contents
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The released set was written by ``make handoff`` in
-2026-12-23-release-1.
+2026-12-23-release-2.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -478,8 +484,8 @@ matching corner of the chip. A model holds only the paths at the block's
 boundary, so chip timing that reads ``kampar_edt_*.lib`` does not see the
 block's internal paths. Those are covered by the sign-off of each level. The
 top's times its netlist and parasitics with ``kampar_engine_*.lib`` for the
-partitions (setup +0.075 ns slow, hold +0.004 ns fast in shift mode,
-2026-12-23-signoff-1), and the partition's times its own layout (setup
+partitions (setup +0.075 ns slow, hold +0.083 ns fast,
+2026-12-23-release-2), and the partition's times its own layout (setup
 +0.006 ns slow, hold +0.033 ns fast, 2026-12-23-engine-18). In
 2026-12-23-top-5, the last run that compared them,
 the sessions that wrote the top's models reported the same worst slacks as
@@ -551,10 +557,9 @@ Open items
 These items stand against the block as delivered. Nothing is pending at
 sign-off (``signoff/pending`` is empty).
 
-* The margins are thin. The partition meets setup by 0.006 ns
-  (2026-12-23-release-1), the top meets hold by 0.004 ns in shift mode at the
-  fast corner (2026-12-23-release-1), and the widest ``clk`` port register lies
-  0.493 ns from the mean against the 0.5 ns bound (2026-12-23-signoff-1).
+* Two margins are thin. The partition meets setup by 0.006 ns
+  (2026-12-23-release-2), and the widest ``clk`` port register lies 0.493 ns
+  from the mean against the 0.5 ns bound (2026-12-23-release-2).
 * Under a stricter reading of the kit's antenna deck, in which only a diode
   protects a gate, three gate inputs of the top read cumulative ratios of
   200.1 to 205.1 against 200: an or4 input on

@@ -58,4 +58,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                               antenna probe                                                             of release-1
 2026-12-23-top-14              kampar_edt     SIGNOFF PASS    +0.075     0         +0.083 0          0     see record   ``62f58d1`` and hold repair
                                                                                                                         on the reset pins
+2026-12-23-release-2           both           SIGNOFF PASS,   +0.075     0         +0.083 0          0     see record   ``31884e8``, make release
+                                              release                                                                   from a clean checkout
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -13,63 +13,71 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The routed top (run 2026-12-23-release-1): engines 0 and 1 in the north row, 2
+The routed top (run 2026-12-23-release-2): engines 0 and 1 in the north row, 2
 and 3 mirrored in the south row, the eight buffer macros back to back in two
 rows split by the 240 um spine, the port logic in the channels and strips.
 
 ## Status
 
-**Release 1.0 is signed off.** One run of `make release` from a clean
-checkout of `e53d431` with an empty build folder (record
-2026-12-23-release-1, 80 minutes) built both levels from RTL to GDS and gave
+**Release 1.1 is signed off.** One run of `make release` from a clean
+checkout of `31884e8` with an empty build folder (record
+2026-12-23-release-2, 77 minutes) built both levels from RTL to GDS and gave
 SIGNOFF PASS at the release bars for the partition `kampar_engine` and the
 top `kampar_edt`, with the pending list empty and the die-area goals met. The
-project's own reports and the hand-off views of `make handoff` come from the
-same run. The commits after `e53d431` change only the README, the documents
-and the run records. Tag `v1.0`.
+project's own reports, the scan shift simulation of both routed databases and
+the hand-off views of `make handoff` come from the same run. The commits
+after `31884e8` change only the README, the documents and the run records.
+Tag `v1.1`.
+
+Release 1.1 differs from release 1.0 (tag `v1.0`, run 2026-12-23-release-1
+at `e53d431`) only in the top's repair after routing, which now takes the
+reset pins' hold in shift mode (run 2026-12-23-top-14): the top's hold
+margin went from +0.004 to +0.083 ns. The partition is byte-identical.
 
 The RTL is frozen at `0c6de54`, and the top's tile buffer, bank arbiter and
 BIST port changed after it (see RTL freeze below).
 
-Every figure below is from 2026-12-23-release-1 at `e53d431` unless the row
+Every figure below is from 2026-12-23-release-2 at `31884e8` unless the row
 names another run.
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `signoff run --release`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-1 | met |
-| `signoff run --release`, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, 0 antenna nets | release-1 | met |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.006 ns | release-1 | met, 6 ps of margin |
-| Hold, partition, every corner | 0 | +0.033 ns | release-1 | met |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | release-1 | met |
-| Hold, top, every corner and mode | 0 | +0.004 ns (shift mode, fast) | release-1 | met, 4 ps of margin |
-| Port skew at the top's port registers | 0.5 ns | passes at every corner | release-1 | met |
-| Partition die area | 967,500 um2 | 967,496 um2 | release-1 | met |
-| Top die area | 8,108,000 um2 | 8,107,810 um2 | release-1 | met |
-| Partition utilization (cells and macros over core) | 56% | 56.0% (`make report`) | release-1 | met |
-| Flat timing across both levels | 0 | setup +0.006 ns slow, hold +0.033 ns fast, both inside a partition | release-1, `make report` | met |
-| Static IR drop per rail, both levels summed | 3% | VDD 0.29%, VSS 0.26% | release-1, `make report` | met |
-| Plain channel between partitions | 30 um | none wider | release-1, `make report` | met |
-| Nets across the macro rows (plan's count) | 409 signals | 464 functional nets (318 spine, 146 end lanes) | release-1, `make report` | reported, 1.13 times the plan |
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and the routed netlists | release-1, `make report` | met |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, RTL and routed netlists | release-1, `make report` | met |
-| Power, whole block (workload) | none | 77.55 mW, partition 13.66 mW | release-1 | recorded |
+| `signoff run --release`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-2 | met |
+| `signoff run --release`, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, 0 antenna nets | release-2 | met |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.006 ns | release-2 | met, 6 ps of margin |
+| Hold, partition, every corner | 0 | +0.033 ns | release-2 | met |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | release-2 | met |
+| Hold, top, every corner and mode | 0 | +0.083 ns (functional and shift mode, fast) | release-2 | met |
+| Port skew at the top's port registers | 0.5 ns | 0.493 ns at worst (`clk`, slow corner) | release-2 | met, 7 ps of margin |
+| Partition die area | 967,500 um2 | 967,496 um2 | release-2 | met |
+| Top die area | 8,108,000 um2 | 8,107,810 um2 | release-2 | met |
+| Partition utilization (cells and macros over core) | 56% | 56.0% (`make report`) | release-2 | met |
+| Flat timing across both levels | 0 | setup +0.006 ns slow, hold +0.033 ns fast, both inside a partition | release-2, `make report` | met |
+| Static IR drop per rail, both levels summed | 3% | VDD 0.29%, VSS 0.26% | release-2, `make report` | met |
+| Plain channel between partitions | 30 um | none wider | release-2, `make report` | met |
+| Nets across the macro rows (plan's count) | 409 signals | 464 functional nets (318 spine, 146 end lanes) | release-2, `make report` | reported, 1.13 times the plan |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and the routed netlists | release-2, `make report` | met |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, RTL and routed netlists | release-2, `make report` | met |
+| Scan shift, every chain | all chains shift | both routed databases pass; a cut link fails | release-2, `make report` | met |
+| Power, whole block (workload) | none | 77.55 mW, partition 13.66 mW | release-2 | recorded |
 | Coverage, lines and branches | 90% | top 98.4% and 98.0%, partition 97.8% and 97.5% | rtl-2 (`7e70657`), `0c6de54` | met |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-1 | within the ceiling |
-| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | release-1 | within the ceiling |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-2 | within the ceiling |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | release-2 | within the ceiling |
 
 Closed: the specification, the review table, the reference model, the RTL;
 the testbench with gate-level runs of both levels; the directed latency test
 on the RTL and the routed netlists; proofs for two partition mutant survivors;
 constraints of both levels and modes; both levels signed off at their frozen
-outlines from a clean checkout; flat timing across the levels; the hand-off
-views.
+outlines from a clean checkout; flat timing across the levels; scan shift
+through every chain of both routed databases; the hand-off views.
 
-Open: nothing fails. The margins are thin (partition setup 6 ps, top hold
-4 ps), and the weaknesses below are not mended.
+Open: nothing fails. Two margins are thin (partition setup 6 ps, the widest
+`clk` port register 7 ps inside its bound), and the weaknesses below are not
+mended.
 
-The hand-off views (`build/handoff` of the release run, not committed): GDS,
+The hand-off views (`build/handoff` of release-2, not committed): GDS,
 LEF, Liberty per corner, scan-inserted netlists, SPEF per corner and SDC per
-mode of both levels, with `MANIFEST.sha256` (`kampar_edt.gds` 255e8c8b...).
+mode of both levels, with `MANIFEST.sha256` (`kampar_edt.gds` 8754ed29...).
 Their use is described in the integration notes.
 
 ### RTL freeze
@@ -125,8 +133,9 @@ Known weaknesses, found in the runs and not yet mended:
   140 registers of the build loop are clocked late, and the loop spreads
   along the stack macros' edge (engine-18). A placement region for the build
   loop has not been tried.
-- The top's hold margin is +0.004 ns, in shift mode at the fast corner
-  (release-1).
+- The widest `clk` port register of the top is clocked 0.493 ns ahead of
+  the mean against the 0.5 ns bound (`u_output_packer.credits[1]`, slow
+  corner, release-2).
 - The partition's global-route estimate reads worse than its extraction. The
   comparison of engine-12 found the same mean wire delay and the difference in
   the slew of a few long nets of repair buffers (engine-11 record); it is
@@ -159,9 +168,10 @@ Known weaknesses, found in the runs and not yet mended:
 | `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [routed](doc/images/kampar_edt_route.png), [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
 | `kampar_engine` | 1,391.04 x 695.52 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
 
-The pictures are copied from the flow's reports by `make pictures`, all from
-the databases of 2026-12-23-release-1 (the placement and congestion pictures
-made again from them in 2026-12-23-probe-1). In the routed partition the two
+The pictures are copied from the flow's reports by `make pictures`. The
+routed pictures are from 2026-12-23-release-2; the placement and congestion
+pictures were made again from the databases of 2026-12-23-release-1 in
+2026-12-23-probe-1, whose placement release-2 repeats. In the routed partition the two
 stack macros face each other around their pin channel along the north edge,
 with the build loop and FIFOs between them and the tile-buffer port on the
 south edge.
@@ -192,8 +202,8 @@ whole `signoff run` on each (the partition's beside the top's flow, the top's
 last, since its levels check reads the partition's run), the project's own
 reports and the hand-off views. It runs every step and fails at the end if
 any step failed. `make release` is the same run with the release bars
-(`signoff run --release`), and took 80 minutes from an empty build folder on
-15 cores (2026-12-23-release-1). Its parts:
+(`signoff run --release`), and took 77 minutes from an empty build folder on
+15 cores (2026-12-23-release-2). Its parts:
 
 | Target | Result |
 |---|---|
