@@ -92,6 +92,6 @@ Hand-off views
     8170af023f53126f3001b3caca48133ccdaf98708fdabbeba9e71914f4203cd8  kampar_engine.gds
     fdddf40c4b586533a600938f2443d1c7a497d7ddf21583be6abda1b0d671778c  kampar_edt.lef
 
-Not in this run: ``make test-report`` and the stricter antenna reading of
-probe-1 (on release-1's layout; the top's wires changed only at top-14's
-repairs).
+Not in this run: ``make test-report``. After it, the stricter antenna
+reading of probe-1 ran by hand on this run's top GDS (6 threads) and found
+the same three gate inputs at the same ratios (200.1, 205.1 and 202.6).

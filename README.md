@@ -156,7 +156,8 @@ Known weaknesses, found in the runs and not yet mended:
   would be the sound repair (top-13 record).
 - Three gate inputs of the top read cumulative antenna ratios of 200.1 to
   205.1 against the rule's 200 under a stricter reading of the kit's antenna
-  deck, in which only a diode protects a gate (2026-12-23-probe-1): an
+  deck, in which only a diode protects a gate (2026-12-23-probe-1, and the
+  same on the GDS of release-2): an
   or4 input on `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of
   `u_bank1_even` and `bist_din[14]` of `u_engine1`. The kit's deck, which
   sign-off runs, and the router's check pass them; no diode was added.
