@@ -175,11 +175,10 @@ module kampar_engine_build (
 
   // Occupancy after each outcome, worked out ahead of the decision. A refill is requested
   // while fewer than five entries sit in the slots, the spare and the macro read, which is
-  // enough for pops on every cycle to find two filled slots.
-  logic       moves;
+  // enough for pops on every cycle to find two filled slots. A cycle with neither push nor
+  // pop never finds the spare beside a free slot, so holding moves nothing.
   logic [2:0] slots_pop;
   logic [2:0] slots_push;
-  logic [2:0] slots_hold;
   logic       spare_push;
   logic       spare_hold;
   logic [2:0] held_pop;
@@ -193,8 +192,6 @@ module kampar_engine_build (
   logic [7:0] address_pop;
   logic [7:0] address_push;
   logic [7:0] address_hold;
-
-  assign moves = running && spare_valid && slots != 3'd4;
 
   assign slots_pop = spare_valid ? slots : slots - 3'd1;
   assign held_pop = slots_pop + {2'b00, refill_arriving} + {2'b00, refill_valid};
@@ -217,9 +214,8 @@ module kampar_engine_build (
   assign request_push = held_push < 3'd5 && entries_push > {5'd0, held_push};
   assign address_push = entries_push - {5'd0, held_push} - 8'd1;
 
-  assign slots_hold = slots + {2'b00, moves};
-  assign spare_hold = refill_arriving || (spare_valid && !moves);
-  assign held_hold = slots_hold + {2'b00, spare_hold} + {2'b00, refill_valid};
+  assign spare_hold = refill_arriving || spare_valid;
+  assign held_hold = slots + {2'b00, spare_hold} + {2'b00, refill_valid};
   assign request_hold = running && held_hold < 3'd5 && entries > {5'd0, held_hold};
   assign address_hold = entries - {5'd0, held_hold} - 8'd1;
 
@@ -321,23 +317,6 @@ module kampar_engine_build (
         end
       end
       next_slots = slots_pop;
-    end else if (moves) begin
-      for (int k = 0; k < 4; k++) begin
-        if (32'(slots) == k) begin
-          next_vertex[k] = spare_vertex;
-          next_dy[k] = spare_dy;
-          next_orient[k] = spare_orient;
-          next_boundary[k] = spare_boundary;
-          next_height[k] = spare_height;
-        end
-      end
-      for (int k = 0; k < 3; k++) begin
-        if (32'(slots) == k + 1) begin
-          next_pair_height[k] = spare_pair_height;
-          next_pair_span[k] = spare_pair_span;
-        end
-      end
-      next_slots = slots_hold;
     end
   end
 
@@ -396,7 +375,7 @@ module kampar_engine_build (
       slots <= next_slots;
       lowest_select <= ({4{do_push}} & lowest_of(slots_push))
                      | ({4{do_pop}} & lowest_of(slots_pop))
-                     | ({4{holding}} & lowest_of(slots_hold));
+                     | ({4{holding}} & lowest_of(slots));
       refill_arriving <= refill_valid && !do_push;
 
       // and-or selects keep the candidate sums ahead of the decision
@@ -424,8 +403,6 @@ module kampar_engine_build (
     .numerator(height_step),
     .divisor(position_step),
     .index(entries),
-    .drop(do_pop),
-    .drop_index(entries - 8'd1),
     .result_valid(result_valid),
     .result_index(result_index),
     .result_boundary(result_boundary)

@@ -7,9 +7,6 @@ module kampar_engine_divider (
   input  logic [6:0]  divisor,
   input  logic [7:0]  index,
 
-  input  logic        drop,
-  input  logic [7:0]  drop_index,
-
   output logic        result_valid,
   output logic [7:0]  result_index,
   output logic [8:0]  result_boundary
@@ -106,7 +103,7 @@ module kampar_engine_divider (
       divisor_1 <= divisor;
       index_1 <= index;
 
-      valid_2 <= valid_1 && !(drop && index_1 == drop_index);
+      valid_2 <= valid_1;
       negative_2 <= negative_1;
       saturated_2 <= dividend_1[13:7] >= divisor_1;
       remainder_2 <= step_5[6:0];
@@ -115,7 +112,7 @@ module kampar_engine_divider (
       divisor_2 <= divisor_1;
       index_2 <= index_1;
 
-      valid_3 <= valid_2 && !(drop && index_2 == drop_index);
+      valid_3 <= valid_2;
       negative_3 <= negative_2;
       saturated_3 <= saturated_2;
       remainder_3 <= step_2[6:0];
