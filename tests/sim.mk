@@ -16,6 +16,7 @@ test-latency-gate:
 test-xprop:
 	tests/xprop/run.sh
 
-# the build's moves branch never taken, and its divider's drops unobservable
+# a hold never finds the build's spare beside a free slot, and stale divider
+# results change no output of the build
 prove-engine:
 	tests/formal/run.sh

@@ -16,7 +16,6 @@ module kampar_engine_build_checks #(
   input logic        idle,
   input logic        running,
   input logic        draining,
-  input logic        moves,
   input logic        holding,
   input logic        do_pop,
   input logic        spare_valid,
@@ -85,18 +84,21 @@ module kampar_engine_build_checks #(
     end
   end
 
-  // The moves branch is never taken. The cycle after a pop is another pop or a push,
-  // and a push leaves the slots full or holding every entry.
-  logic branch_rule;
+  // A hold never finds the spare entry valid beside a free slot, so the stack top needs
+  // no move on a hold. The cycle after a pop is another pop or a push, and a push leaves
+  // the slots full or holding every entry.
+  logic spare_beside_free;
+  logic hold_rule;
 
-  assign branch_rule = !(holding && moves);
+  assign spare_beside_free = running && spare_valid && slots != 3'd4;
+  assign hold_rule = !(holding && spare_beside_free);
 
   always_comb begin
     if (settled) begin
       if (Assume) begin
-        assume (branch_rule);
+        assume (hold_rule);
       end else begin
-        assert (branch_rule);
+        assert (hold_rule);
       end
     end
   end
@@ -123,7 +125,7 @@ module kampar_engine_build_checks #(
     end
   end
 
-  // the states next to the branch are reached
+  // the states next to a hold beside a free slot are reached
   always_comb begin
     if (settled && !Assume) begin
       cover (do_pop && spare_valid && slots < 3'd4);

@@ -17,7 +17,7 @@ module kampar_engine_drop_miter #(
   input  logic [14:0] spare_height,
   input  logic [21:0] push_product,
   input  logic [21:0] spare_pair_product,
-  input  logic        drop_enable
+  input  logic        suppress
 );
 
   logic        line_done [2];
@@ -75,15 +75,6 @@ module kampar_engine_drop_miter #(
     .refill_data(refill_data)
   );
 
-  // The proof script drives the second divider's drop input from one of these, and
-  // the pop test and three products of both copies from the inputs of those names.
-  // Sharing them is sound because the operands are asserted equal below.
-  logic kept_drop;
-  logic any_drop;
-
-  assign kept_drop = u_suppressed.do_pop && drop_enable;
-  assign any_drop = drop_enable;
-
   // reset and the first copy's inputs are assumed by the bound checks
   logic first = 1'b1;
   logic settled;
@@ -93,6 +84,48 @@ module kampar_engine_drop_miter #(
   end
 
   assign settled = !first && rst_n;
+
+  // A division is stale once its entry is popped, which is the top entry at the index
+  // the division carries. Both copies run the same divisions, so the second copy's
+  // stages stand for both.
+  logic [7:0] entries;
+  logic       pops;
+  logic       stale_2;
+  logic       stale_3;
+  logic [7:0] index_1;
+  logic [7:0] index_2;
+  logic [7:0] index_3;
+  logic       valid_1;
+  logic       valid_2;
+  logic       valid_3;
+
+  assign entries = u_suppressed.entries;
+  assign pops = u_suppressed.do_pop;
+  assign index_1 = u_suppressed.u_divider.index_1;
+  assign index_2 = u_suppressed.u_divider.index_2;
+  assign index_3 = u_suppressed.u_divider.index_3;
+  assign valid_1 = u_suppressed.u_divider.valid_1;
+  assign valid_2 = u_suppressed.u_divider.valid_2;
+  assign valid_3 = u_suppressed.u_divider.valid_3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_2 <= 1'b0;
+      stale_3 <= 1'b0;
+    end else begin
+      stale_2 <= valid_1 && pops && index_1 == entries - 8'd1;
+      stale_3 <= valid_2 && (stale_2 || (pops && index_2 == entries - 8'd1));
+    end
+  end
+
+  // The proof script drives the second build's result valid from one of these, and the
+  // pop test and three products of both copies from the inputs of those names. Sharing
+  // them is sound because the operands are asserted equal below.
+  logic fresh_result;
+  logic any_result;
+
+  assign fresh_result = valid_3 && !stale_3;
+  assign any_result = valid_3 && !stale_3 && !suppress;
 
   // same outputs
   always_comb begin
@@ -125,22 +158,10 @@ module kampar_engine_drop_miter #(
     end
   end
 
-  // Induction helpers. All state but the boundaries and the divider's valid bits is the
-  // same in both copies. A result that only the second copy keeps aims at no slot, or
-  // at slot 0 whose own division has just started. A slot whose boundary differs has
-  // its own result in stage 2 or 3.
-  logic [7:0] entries;
-  logic [7:0] index_2;
-  logic [7:0] index_3;
-  logic       kept_2;
-  logic       kept_3;
-
-  assign entries = u_reference.entries;
-  assign index_2 = u_reference.u_divider.index_2;
-  assign index_3 = u_reference.u_divider.index_3;
-  assign kept_2 = u_suppressed.u_divider.valid_2 && !u_reference.u_divider.valid_2;
-  assign kept_3 = u_suppressed.u_divider.valid_3 && !u_reference.u_divider.valid_3;
-
+  // Induction helpers. All state but the boundaries is the same in both copies. A stale
+  // result aims at no slot, or at slot 0 whose entry was pushed at the same index and
+  // whose own division has just started. A slot whose boundary differs has its own
+  // result in stage 2 or 3.
   always_comb begin
     if (settled && Helpers) begin
       assert (u_reference.several == (entries >= 8'd2));
@@ -166,6 +187,7 @@ module kampar_engine_drop_miter #(
       assert (u_reference.u_divider.dividend_1 == u_suppressed.u_divider.dividend_1);
       assert (u_reference.u_divider.divisor_1 == u_suppressed.u_divider.divisor_1);
       assert (u_reference.u_divider.index_1 == u_suppressed.u_divider.index_1);
+      assert (u_reference.u_divider.valid_2 == u_suppressed.u_divider.valid_2);
       assert (u_reference.u_divider.negative_2 == u_suppressed.u_divider.negative_2);
       assert (u_reference.u_divider.saturated_2 == u_suppressed.u_divider.saturated_2);
       assert (u_reference.u_divider.remainder_2 == u_suppressed.u_divider.remainder_2);
@@ -173,6 +195,7 @@ module kampar_engine_drop_miter #(
       assert (u_reference.u_divider.quotient_2 == u_suppressed.u_divider.quotient_2);
       assert (u_reference.u_divider.divisor_2 == u_suppressed.u_divider.divisor_2);
       assert (u_reference.u_divider.index_2 == u_suppressed.u_divider.index_2);
+      assert (u_reference.u_divider.valid_3 == u_suppressed.u_divider.valid_3);
       assert (u_reference.u_divider.negative_3 == u_suppressed.u_divider.negative_3);
       assert (u_reference.u_divider.saturated_3 == u_suppressed.u_divider.saturated_3);
       assert (u_reference.u_divider.remainder_3 == u_suppressed.u_divider.remainder_3);
@@ -181,25 +204,24 @@ module kampar_engine_drop_miter #(
       assert (u_reference.u_divider.divisor_3 == u_suppressed.u_divider.divisor_3);
       assert (u_reference.u_divider.index_3 == u_suppressed.u_divider.index_3);
 
-      assert (!u_reference.u_divider.valid_2 || u_suppressed.u_divider.valid_2);
-      assert (!u_reference.u_divider.valid_3 || u_suppressed.u_divider.valid_3);
-      assert (!kept_2 || index_2 == entries);
-      assert (!kept_3 || index_3 == entries || index_3 == entries + 8'd1
-              || (index_3 == entries - 8'd1 && u_reference.u_divider.valid_1
-                  && u_reference.u_divider.index_1 == index_3));
+      assert (!stale_2 || (valid_2 && index_2 == entries));
+      assert (!stale_3 || (valid_3 && (index_3 == entries || index_3 == entries + 8'd1
+              || (index_3 == entries - 8'd1 && valid_1 && index_1 == index_3))));
       for (int k = 0; k < 4; k++) begin
         if (u_reference.slot_boundary[k] != u_suppressed.slot_boundary[k]) begin
-          assert ((u_reference.u_divider.valid_2 && entries - 8'd1 - index_2 == 8'(k))
-                  || (u_reference.u_divider.valid_3 && entries - 8'd1 - index_3 == 8'(k)));
+          assert ((valid_2 && !stale_2 && entries - 8'd1 - index_2 == 8'(k))
+                  || (valid_3 && !stale_3 && entries - 8'd1 - index_3 == 8'(k)));
         end
       end
     end
   end
 
-  // a kept result lands on a newer entry at the same index
+  // a stale result lands on a newer entry at the same index, and the copies then differ
+  // in that slot until its own result arrives
   always_comb begin
     if (settled) begin
-      cover (kept_3 && index_3 == entries - 8'd1);
+      cover (valid_3 && stale_3 && index_3 == entries - 8'd1);
+      cover (u_reference.slot_boundary[0] != u_suppressed.slot_boundary[0]);
     end
   end
 

@@ -36,18 +36,18 @@ failed_at() {
   fi
 }
 
-echo "the moves branch of kampar_engine_build, in kampar_engine"
+echo "a hold never finds the spare beside a free slot, in kampar_engine"
 run_task branch engine.sby PASS
 run_task branch_reach engine.sby PASS
 
 echo "the same with a free pixel stream, which must fail"
-run_task free_stream engine.sby FAIL && failed_at free_stream build_checks.sv "assert \\(branch_rule\\);"
+run_task free_stream engine.sby FAIL && failed_at free_stream build_checks.sv "assert \\(hold_rule\\);"
 
-echo "the divider's drop against drops left out on any pops"
+echo "stale divider results against the same results suppressed"
 run_task drop drop.sby PASS
 run_task drop_reach drop.sby PASS
 
-echo "the same with drops on any cycle, which must fail"
+echo "the same with results suppressed on any cycle, which must fail"
 run_task spurious drop.sby FAIL && failed_at spurious drop_miter.sv "assert \\([a-z_]+\\[0\\] == [a-z_]+\\[1\\]\\);"
 
 if [ $status -eq 0 ]; then
