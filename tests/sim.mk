@@ -16,7 +16,7 @@ test-latency-gate:
 test-xprop:
 	tests/xprop/run.sh
 
-# a hold never finds the build's spare beside a free slot, and stale divider
-# results change no output of the build
+# a hold never finds the build's spare beside a free slot, and neither stale
+# divider results nor the contents of free slots change an output of the build
 prove-engine:
 	tests/formal/run.sh

@@ -125,6 +125,21 @@ module kampar_engine_build_checks #(
     end
   end
 
+  // the slots hold at most four entries, and two once the line has two
+  logic slot_rule;
+
+  assign slot_rule = slots <= 3'd4 && {5'd0, slots} <= entries && (entries < 8'd2 || slots >= 3'd2);
+
+  always_comb begin
+    if (settled) begin
+      if (Assume) begin
+        assume (slot_rule);
+      end else begin
+        assert (slot_rule);
+      end
+    end
+  end
+
   // the states next to a hold beside a free slot are reached
   always_comb begin
     if (settled && !Assume) begin

@@ -50,8 +50,15 @@ run_task drop_reach drop.sby PASS
 echo "the same with results suppressed on any cycle, which must fail"
 run_task spurious drop.sby FAIL && failed_at spurious drop_miter.sv "assert \\([a-z_]+\\[0\\] == [a-z_]+\\[1\\]\\);"
 
+echo "free slots scrambled in orientation, column distance and boundary"
+run_task free_slot free_slot.sby PASS
+run_task free_slot_reach free_slot.sby PASS
+
+echo "the same with the lowest filled slot scrambled too, which must fail"
+run_task lowest_slot free_slot.sby FAIL && failed_at lowest_slot free_slot_miter.sv "assert \\(u_scrambled\\.next_[a-z]+\\[k\\] == u_reference\\.next_[a-z]+\\[k\\]\\);"
+
 if [ $status -eq 0 ]; then
-  echo "prove-engine: PASS (and fails as expected on both weakened inputs)"
+  echo "prove-engine: PASS (and fails as expected on every weakened input)"
 else
   echo "prove-engine: FAIL"
 fi
