@@ -387,7 +387,9 @@ refilled ``dy`` lies in the loop.
 
 A pipelined divider computes each pushed boundary at one division per cycle.
 The quotient is clamped to [-1, 128], so it needs only a sign and eight bits.
-The result is dropped if its entry was popped first. The stack macros' bit masks
+A result whose entry was popped first is not cancelled. It lands on no slot, or
+on the entry pushed next at the same index, whose own result overwrites it two
+cycles later, before that entry can be spilled. The stack macros' bit masks
 are tied to all ones, so every stack write is a whole entry. An entry is
 therefore spilled to the macro only after its boundary has left the divider,
 and entries waiting for a boundary stay in flops with the top four.

@@ -60,4 +60,7 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         on the reset pins
 2026-12-23-release-2           both           SIGNOFF PASS,   +0.075     0         +0.083 0          0     see record   ``31884e8``, make release
                                               release                                                                   from a clean checkout
+2026-12-24-rtl-3               both           synthesis,      n/a        n/a       n/a    n/a        n/a   see record   ``3d86f45``, partition without
+                                              RTL proofs,                                                               the ``moves`` arm and drop
+                                              function checks                                                           logic
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

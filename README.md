@@ -60,13 +60,13 @@ names another run.
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, RTL and routed netlists | release-2, `make report` | met |
 | Scan shift, every chain | all chains shift | both routed databases pass; a cut link fails | release-2, `make report` | met |
 | Power, whole block (workload) | none | 77.55 mW, partition 13.66 mW | release-2 | recorded |
-| Coverage, lines and branches | 90% | top 98.4% and 98.0%, partition 97.8% and 97.5% | rtl-2 (`7e70657`), `0c6de54` | met |
+| Coverage, lines and branches | 90% | top 99.8% and 99.4%, partition 100% and 100% | rtl-3 (`3d86f45`) | met |
 | Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-2 | within the ceiling |
 | Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | release-2 | within the ceiling |
 
 Closed: the specification, the review table, the reference model, the RTL;
 the testbench with gate-level runs of both levels; the directed latency test
-on the RTL and the routed netlists; proofs for two partition mutant survivors;
+on the RTL and the routed netlists; proofs on the partition's envelope build;
 constraints of both levels and modes; both levels signed off at their frozen
 outlines from a clean checkout; flat timing across the levels; scan shift
 through every chain of both routed databases; the hand-off views.
@@ -113,19 +113,19 @@ partition's RTL is untouched.
 |---|---|
 | `kampar_request_queue` write index of engine 0 | write skid entries never fill at the top: writes always win the macro in the row pass and the engines run in lockstep in the column pass (a probe counted 0 skid writes) |
 | `kampar_engine_pack` lane bit of engine 3 in the column pass | the top merges lane `e` from engine `e` only, so the other lanes are not observable |
-| `kampar_engine_bist` port B enable held on | extra reads that no output uses |
 | `kampar_sequencer` pass select outside `seq_start` | `seq_pass` is read only with `seq_start` |
 | `kampar_engine_fill` ready term | the fill sweep never waits for data (a probe counted 0 waits) |
 | `kampar_engine_fill` head reset | `fill_begin` clears the head before any use |
-| `kampar_engine_build` height compare (top's draw, engine 0) | proved unreachable: the `moves` branch that holds it is never taken from reset, for any pop decisions and any read data, ports and stack contents (`make prove-engine`, task `branch`) |
-| partition draw: divider drop index | proved equivalent: the build's outputs stay the same when the divider leaves out the drops of any set of pops, and the mutant only leaves drops out, since a result in flight has an index within two of the stack depth (`make prove-engine`, tasks `drop` and `branch`) |
 | `kampar_bank_arbiter` BIST row valid without reset | it lets a BIST access accepted in the cycle before a core reset reach its macro during the reset, and buffer contents are undefined after a core reset, so no test may expect either outcome |
+| partition draw: `kampar_engine_build` slot 3 select held on in a pop's refill from the spare | proved equivalent: it writes the spare's orientation into slot 3 only on a pop that leaves slot 3 free, and the contents of free slots change no output and no filled slot (`make prove-engine`, task `free_slot`) |
 
-The partition's own bench (`tests/engine`, run by sign-off as its extra
-bench) catches the other three survivors of the partition's draw (write FIFO
-entry gate, read address launch, fill word completion). The top's draw changed
-with rtl-2: the `kampar_engine_bist` mutant is no longer drawn, and the BIST
-row valid is new.
+The first six are the top's draw, the last the partition's. The partition's
+own bench (`tests/engine`, run by sign-off as its extra bench) catches three
+more of the partition's draw (write FIFO entry gate, read address launch, fill
+word completion). Both draws changed with rtl-3, which removed the logic that
+held the former survivors in the `moves` branch (top's draw) and in the
+divider's drop index (partition's draw). The `kampar_engine_bist` port B
+survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
@@ -140,10 +140,14 @@ Known weaknesses, found in the runs and not yet mended:
   comparison of engine-12 found the same mean wire delay and the difference in
   the slew of a few long nets of repair buffers (engine-11 record); it is
   repaired against, not removed.
-- The `moves` branch of `kampar_engine_build` is never taken and the
-  divider's drop logic changes no output, both proved by `make prove-engine`.
-  The RTL is frozen, so the dead logic stays and the branch's four arms stay
-  uncovered. Both survivors still count as survivors in sign-off's draws.
+- The `moves` arm of the stack-top next state and the divider's drop logic
+  were removed from `kampar_engine_build` after the RTL freeze (`3d86f45`,
+  rtl-3), because `make prove-engine` showed them unused. The proofs now hold
+  on the RTL that ships. The routed databases, the release runs and the
+  hand-off views above are of the RTL before that change, and its gate-level
+  runs and layout come with the next release run.
+- Sign-off does not read the proofs, so the partition's survivor stays a
+  survivor in its draw.
 - 464 functional nets cross the macro rows against the plan's 409 signals
   (1.13 times, channel report at `e135019`). The excess was not broken down.
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
@@ -195,8 +199,8 @@ prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
 partition's placement with the scan-shift simulation. It took 15 min 50 s on a
-clean clone of `d3451f3`, before the proofs joined it; they take about 45 s
-alone (2026-12-23-mutants-1).
+clean clone of `d3451f3`, before the proofs joined it; they take about 3 minutes
+alone on three cores (2026-12-24-rtl-3).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
