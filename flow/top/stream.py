@@ -91,5 +91,8 @@ if vias == 0:
 if errors:
     sys.exit(1)
 
-final.write(out_file)
+# no time stamps in the library header, so a rebuild gives the same file
+save_options = db.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+final.write(out_file, save_options)
 print(f"stream: wrote {out_file}")
