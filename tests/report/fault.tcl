@@ -24,6 +24,21 @@ switch $::env(FAULT) {
       $inst setPlacementStatus FIRM
     }
   }
+  stray {
+    # two logic cells with no RTL name, one on either side of the macro rows,
+    # joined by a net that nothing else drives or loads
+    set die [$block getDieArea]
+    set x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set master [[ord::get_db] findMaster sg13g2_nand2_1]
+    set net [odb::dbNet_create $block net999999]
+    foreach {name offset pin} {_999998_ 100 Y _999999_ -100 A} {
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x [expr {$y + $offset * $dbu}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm $pin] connect $net
+    }
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }

@@ -95,6 +95,21 @@ else
   failed=$((failed + 1))
 fi
 
+# channels: a net across the macro rows that no RTL signal names, then a
+# plan whose rows of crossing signals do not add up to its count
+if faulty_database stray "$top_db" kampar_edt; then
+  expect_fail channels_stray "nets without an RTL signal: 1 (net999999)" \
+    env REPORT_BUILD=$out/stray "${openroad_run[@]}" flow/report/channels.tcl
+  expect_fail channels_stray_sum "the kinds add up to [0-9]* nets, not the [0-9]* functional nets" \
+    env REPORT_BUILD=$out/stray "${openroad_run[@]}" flow/report/channels.tcl
+else
+  echo "FAIL  channels_stray: could not build the faulty copy of $top_db, see $out/stray.build.log"
+  failed=$((failed + 1))
+fi
+sed 's/^     - 73$/     - 83/' doc/plan.rst > "$out/plan_count.rst"
+expect_fail channels_plan_count "the plan's rows add up to 419 signals, not its 409" \
+  env REPORT_BUILD=$build REPORT_PLAN=$out/plan_count.rst "${openroad_run[@]}" flow/report/channels.tcl
+
 # IR drop: 30 mV at the top and 10 mV inside the partition (3.33% in all),
 # then a partition log cut short before the solver's report, then no runs
 ir_runs() {
