@@ -121,6 +121,73 @@ block's least output margin: ``scan_out[9]``, driven by engine 2's chain 1,
 meets output setup by 0.188 ns in functional mode at the slow corner
 (2026-12-23-signoff-1, estimate).
 
+Nets across the macro rows
+--------------------------
+
+The macro rows block Metal1 to Metal4, so every north-south net passes the
+spine or the lanes at the ends of the rows. The channel report (``make
+report-channels``) counts the functional nets that cross the rows' centre line
+against the 409 signals of the Kampar-EDT plan (Spine crossing), and sorts
+them by kind. Each net is traced to its RTL signal through the names on its
+repeater chain, its driver and its loads. A plan signal whose buffer tree
+crosses more than once counts once with the plan, and its other crossings are
+counted as buffered segments. The report fails when a net cannot be traced to
+an RTL signal, when the kinds do not add up to the total, or when the plan's
+rows do not add up to its count. It also writes every crossing net with its
+kind to ``build/report/channels_nets.txt``.
+
+The routed top of 2026-12-23-release-2 has 464 crossing functional nets. The
+breakdown below was read with the report of commit ``c084b95`` on the placed
+database (``3_3_detail_place.odb``) of a build of commit ``3d86f45`` through
+``make top-place``, where 455 cross. The release run will renew it on the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 8 64
+
+   * - Kind
+     - Nets
+     - Largest groups (nets)
+   * - plan signals
+     - 354
+     - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (50),
+       ``u_tile_buffer.north_word`` (45), ``bist_data`` (33),
+       ``bist_buffer_data`` (32)
+   * - reset and scan-enable trees
+     - 11
+     - ``scan_en`` (5), ``core_rst_n`` (3), ``test_mode`` (3)
+   * - buffered segments of plan signals
+     - 58
+     - ``bist_buffer_data`` (32), ``bist_buffer_addr`` (8),
+       ``packer_read_addr`` (7), ``row_pass`` (2), ``bist_buffer_macro`` (2)
+   * - others
+     - 32
+     - ``engine_bist_dout`` (17), scan chain links (6),
+       ``u_bist_port.engine_index`` (3)
+   * - total
+     - 455
+     -
+
+The column words carry both the southbound write bus and the northbound
+column-pass lanes, and ``row_merge`` is the south row word under the name that
+synthesis kept. The plan's signals cross on 354 nets. None of the 16 scan
+pins of engines 2 and 3 cross, because those pins are on the south edge, and
+``scan_en``, ``test_mode`` and the core reset are counted with the trees. The
+last stage of the stack read-back mux is placed south of the line, so 32 nets
+carry the 64 read-back signals of engines 2 and 3 north, and 17 partial muxes
+of engines 0 and 1 cross south to reach it (counted with the others). Every bit
+of the north row word crosses, and 16 bits cross more than once, because part
+of its merge with the south row word (``bist_data``, for the output packer) is
+placed north of the line (81 nets against the plan's 66).
+
+The nets beyond the plan (455 against 409) come mainly from buffering. The
+BIST port's request register drives the engines on both sides, and its buffer
+trees split before they reach the rows, so each of the 32 data and 8 address
+bits crosses twice, once on the way to engine 2 and once on the way to engine 3.
+Among the others, 6 nets cross only to reach the scan input of the next
+flip-flop in a top scan chain.
+
 Clocks
 ------
 

@@ -149,7 +149,12 @@ Known weaknesses, found in the runs and not yet mended:
 - Sign-off does not read the proofs, so the partition's survivor stays a
   survivor in its draw.
 - 464 functional nets cross the macro rows against the plan's 409 signals
-  (1.13 times, channel report at `e135019`). The excess was not broken down.
+  (1.13 times, channel report at `e135019`). The channel report breaks the
+  count down by kind. On the placed top of a build of `3d86f45`, read with the
+  report of `c084b95`, the largest kind is the plan's signals (354 of 455
+  nets), and the largest beyond them is 58 buffered segments, extra crossings
+  of plan signals, mostly the BIST port's data and address. The routed top has
+  not been broken down yet (integration notes, Nets across the macro rows).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
