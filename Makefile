@@ -13,7 +13,7 @@ RTL_PKG := rtl/kampar_pkg.sv
 ENGINE_RTL = $(RTL_PKG) $(sort $(wildcard rtl/kampar_engine*.sv)) rtl/kampar_sram_256x32.sv rtl/kampar_clock_gate.sv
 TOP_RTL = $(RTL_PKG) $(filter-out $(RTL_PKG),$(sort $(wildcard rtl/*.sv)))
 SYNTH_SCRIPTS := flow/synth/synth.tcl flow/synth/abc_delay.script flow/synth/abc.constr flow/kit/guard.tcl
-FLOW_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/kit/guard.tcl
+FLOW_COMMON := flow/common/kit.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/region.tcl flow/kit/guard.tcl
 
 ENGINE := build/kampar_engine
 ENGINE_SDC := constraints/kampar_engine.func.sdc
@@ -60,7 +60,7 @@ pdn-engine: floorplan-engine
 
 gpl-engine: pdn-engine
 	@$(STAGE) gpl-engine $(ENGINE)/logs/4_gpl.log --out $(ENGINE)/4_gpl.odb \
-	  $(FLOW_COMMON) flow/engine/gpl.tcl $(ENGINE_SDC) $(ENGINE)/3_pdn.odb -- \
+	  $(FLOW_COMMON) flow/engine/gpl.tcl flow/engine/loop_region.tcl $(ENGINE_SDC) $(ENGINE)/3_pdn.odb -- \
 	  $(OPENROAD) flow/engine/gpl.tcl
 
 place-engine: gpl-engine

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/region.tcl
 set_thread_count 8
 
 set reports build/kampar_engine/reports
@@ -94,6 +95,7 @@ foreach inst [$block getInsts] {
 
 global_connect
 set_propagated_clock [all_clocks]
+region_adopt build_loop
 detailed_placement
 
 # port delays now count from the built tree's mean arrival
@@ -114,6 +116,7 @@ repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.03
 global_connect
 
+region_adopt build_loop
 detailed_placement
 check_placement -verbose
 flow_check_macros

@@ -11,6 +11,11 @@ kit_read_liberty {RM_IHPSG13_2P_256x32_c2_bm_bist}
 flow_timing constraints/kampar_engine.func.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
+# build loop region, a trial that placement has not kept (run engine-21)
+if {[info exists ::env(LOOP_REGION)]} {
+  source flow/engine/loop_region.tcl
+}
+
 # timing-driven placement keeps the buffers of its trial repair, and they need
 # their supplies. without them the partition came out 1.4 ns worse after
 # timing repair.

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/region.tcl
 set_thread_count 8
 
 set reports build/kampar_engine/reports
@@ -29,6 +30,7 @@ repair_design -slew_margin 50 -cap_margin 20
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 global_connect
+region_adopt build_loop
 detailed_placement
 global_route -end_incremental -allow_congestion
 

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/region.tcl
 set_thread_count 8
 
 set reports build/kampar_engine/reports
@@ -15,6 +16,7 @@ buffer_ports -inputs -outputs
 repair_design
 global_connect
 
+region_adopt build_loop
 detailed_placement
 
 # setup repair, aiming 0.2 ns past zero to leave room for legalization
@@ -46,6 +48,7 @@ repair_timing -setup -sequence unbuffer,sizeup,swap
 global_connect
 
 # legalize
+region_adopt build_loop
 detailed_placement
 optimize_mirroring
 detailed_placement
