@@ -75,3 +75,20 @@ reason = "bits 7:6 of every pixel are zero in each tile-buffer format (Kampar-ED
 top = "kampar_engine_tb"
 files = ["tests/engine/kampar_engine_tb.sv"]
 plusargs = ["+engine=0 +seed=4", "+engine=1 +seed=1 +stress=1", "+engine=2 +seed=2 +stress=2", "+engine=3 +seed=3 +stress=1"]
+
+# margin goals of release 1.2, tighter than the specification's limits so
+# that the partition keeps its timing through a re-extraction or a small ECO
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
+# cells and the two stack macros (702.83 x 136.97 um each) over the core
+[[goal]]
+figure = "utilization"
+value = "(cell_area_um2 + 192533.3) / core_area_um2"
+min = 0.555
+max = 0.565

@@ -51,11 +51,19 @@ proc flow_corner_rc {} {
 }
 
 # one extraction, written again for each corner with its capacitance scaled,
-# as NAME_slow.spef and NAME_fast.spef
+# as NAME_slow.spef and NAME_fast.spef. the date line is emptied in all three,
+# so that a rebuild gives the same files.
 proc flow_corner_spef {spef} {
   global flow_extraction_scale
   set channel [open $spef r]
   set text [read $channel]
+  close $channel
+  if {![regexp -line {^\*DATE } $text]} {
+    error "spef: $spef has no DATE line"
+  }
+  set text [regsub -line {^\*DATE .*$} $text {*DATE ""}]
+  set channel [open $spef w]
+  puts -nonewline $channel $text
   close $channel
   foreach {corner scale} $flow_extraction_scale {
     if {![regexp -line {^\*C_UNIT\s+([0-9.eE+-]+)\s+(\S+)$} $text -> unit dimension]} {

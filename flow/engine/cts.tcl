@@ -93,6 +93,43 @@ foreach inst [$block getInsts] {
   puts "cts: [$inst getName] split, [llength $half] of [llength $loads] loads to its copy"
 }
 
+# useful skew for three register groups of the build loop (Kampar-EDT plan,
+# Clock trees). a group's registers on each leaf move behind a buffer of
+# their own on that leaf, placed amid them. the pop decision reaches these
+# registers last, while their outputs have time to spare.
+set skew_groups {
+  stack_entries {^u_build\.(pair_height|pair_product|slot_height|slot_dy|slot_orient|spare)\\?\[} sg13g2_buf_1
+  pixel_payload {^(pixel_dy|pixel_orient)\\?\[} sg13g2_buf_1
+  pop_operands {^(pixel_height|u_build\.pair_span)\\?\[} sg13g2_buf_4
+}
+set dbu [$block getDbUnitsPerMicron]
+set skew_count 0
+foreach {group pattern cell} $skew_groups {
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} {
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [$inst getName]
+    }
+  }
+  set registers 0
+  dict for {net names} $leaves {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach name $names {
+      lassign [[$block findInst $name] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $names]
+    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap name $names {get_pins $name/CLK}] \
+      -buffer_name clkskew_${group}_$skew_count -net_name clknet_skew_${group}_$skew_count \
+      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    incr skew_count
+    incr registers $count
+  }
+  puts "cts: $group, $registers registers on [dict size $leaves] leaves behind $cell"
+}
+
 global_connect
 set_propagated_clock [all_clocks]
 region_adopt build_loop

@@ -1,5 +1,6 @@
 source flow/common/kit.tcl
 source flow/common/checks.tcl
+source flow/common/region.tcl
 set_thread_count 8
 
 set engine build/kampar_engine
@@ -99,105 +100,13 @@ foreach pin $drivers {
   lappend buffered $name
 }
 
+# sizing aims 0.2 ns past zero, twice the partition's setup margin goal
 est::set_parasitics_src detailed_routing
-repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+repair_timing -setup -setup_margin 0.2 -sequence sizeup -skip_pin_swap
 
-# useful skew. a register within 0.1 ns of missing setup, while its paths
-# out and its hold in each have more than 0.2 ns to spare, is clocked
-# through an sg13g2_buf_2 of its own, about 0.1 ns later. in run engine-9
-# that was the build loop's spare entry, 20 ps short with 0.35 ns out and
-# 0.35 ns of hold. the margin covers the change that routing brings, 0.03 ns
-# in run engine-13. later rounds take the registers that still miss one step
-# further (run engine-12 left 8 endpoints of the build loop 0.05 ns short
-# after one round).
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set skew_count 0
-for {set round 0} {$round < 3} {incr round} {
-  # the endpoints are taken first, because a slack query starts a new
-  # search that frees the path ends (a crash in run engine-11)
-  set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 400 -endpoint_path_count 1 -slack_max 0.1] {
-    $path_end pin
-  }]
-  set late {}
-  foreach endpoint $endpoints {
-    set name [get_full_name [get_cells -of_objects $endpoint]]
-    set output [get_pins -quiet $name/Q]
-    if {[llength [get_pins -quiet $name/CLK]] == 1 && [llength $output] == 1
-        && [get_property $output slack_max] > 0.2 && [get_property $endpoint slack_min] > 0.2} {
-      lappend late $name
-    }
-  }
-  foreach name $late {
-    set clock [get_pins $name/CLK]
-    lassign [[sta::sta_to_db_pin $clock] getAvgXY] found x y
-    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $clock -buffer_name ${prefix}_skew_$skew_count -net_name ${prefix}_skew_net_$skew_count \
-      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-    puts "eco: $name clocked through ${prefix}_skew_$skew_count"
-    incr skew_count
-  }
-  puts [format "eco: skew round %d, %d registers, slow corner setup WNS %.3f ns" $round [llength $late] \
-    [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
-}
-
-# the paths that the skew could not take start at registers whose own inputs
-# fail too (the build loop's position step in run engine-14), so sizing runs
-# again on the slack that the skew has moved
-repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
-
-# a register that still misses, with less slack out than a whole skew step
-# needs, gets a buffer on its clock pin on trial, in the size that gives the
-# best of its input and output slacks. the buffer stays only where that
-# improves and hold keeps 0.1 ns. in run engine-16 the build loop's
-# position_step[3] was 9 ps short with 94 ps out, and the sizes from
-# sg13g2_buf_1 to sg13g2_buf_16 delayed it by 76 to 104 ps.
-proc eco_worse_slack {name} {
-  return [expr {min([get_property [get_pins $name/D] slack_max], [get_property [get_pins $name/Q] slack_max])}]
-}
-set trimmed 0
-set endpoints [lmap path_end [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0] {
-  $path_end pin
-}]
-foreach endpoint $endpoints {
-  set name [get_full_name [get_cells -of_objects $endpoint]]
-  if {[llength [get_pins -quiet $name/CLK]] != 1 || [llength [get_pins -quiet $name/Q]] != 1
-      || [llength [get_pins -quiet $name/D]] != 1} {
-    continue
-  }
-  set before [eco_worse_slack $name]
-  set clock [get_pins $name/CLK]
-  set clock_net [sta::sta_to_db_net [get_nets -of_objects $clock]]
-  lassign [[sta::sta_to_db_pin $clock] getAvgXY] found x y
-  insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock -buffer_name ${prefix}_trim_$trimmed -net_name ${prefix}_trim_net_$trimmed \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-  set trim_cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $clock] -filter "direction == output"]]
-  set best_master sg13g2_buf_1
-  set after [eco_worse_slack $name]
-  foreach master {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
-    replace_cell $trim_cell $master
-    if {[eco_worse_slack $name] > $after} {
-      set after [eco_worse_slack $name]
-      set best_master $master
-    }
-  }
-  replace_cell $trim_cell $best_master
-  set hold [get_property [get_pins $name/D] slack_min]
-  if {$after > $before && $hold > 0.1} {
-    puts [format "eco: %s clocked through an %s, worse slack %.3f to %.3f ns" $name $best_master $before $after]
-    incr trimmed
-    continue
-  }
-  # undo
-  set clock_iterm [sta::sta_to_db_pin [get_pins $name/CLK]]
-  set trim_net [$clock_iterm getNet]
-  set trim [[lindex [lmap iterm [$trim_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
-  $clock_iterm disconnect
-  $clock_iterm connect $clock_net
-  odb::dbInst_destroy $trim
-  odb::dbNet_destroy $trim_net
-}
-puts [format "eco: %d trim buffers, slow corner setup WNS %.3f ns" $trimmed [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
-
-repair_timing -hold -hold_margin 0.03
+# hold with 0.05 ns to spare, since 0.03 ns here left 1 to 3 ps at
+# sign-off (runs engine-18 and release-2)
+repair_timing -hold -hold_margin 0.05
 global_connect
 puts [format "eco: repaired, slow corner setup WNS %.3f ns, TNS %.3f ns" \
   [expr {1e9 * [sta::worst_slack_scene $slow max]}] \
@@ -215,6 +124,7 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+region_adopt build_loop
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

@@ -13,15 +13,14 @@ kit_refuse_design
 
 flow_timing constraints/kampar_engine.func.sdc
 
-# outline, 2:1, for 56% of the core in cells and macros once routed. at
-# FifoDepth 8 synthesis gives 231,400 um2 of cells (15,755 cells, 2,339
-# flops), and scan flops add 34,000 um2. the routed partition of run engine-9
-# held 526,310 um2 of cells and macros, so 56% asks for a core of about
-# 940,000 um2. the 1,391.04 x 695.52 um outline (the RTL freeze's) with
-# margins of 16 sites and 2 rows leaves a core of 2,866 sites by 180 rows
-# (1,375.68 x 680.40 um, 936,000 um2).
-set die_width 1391.04
-set die_height 695.52
+# outline, 2:1, for 56% of the core in cells and macros once routed. the
+# routed partition of the RTL without the build's dead logic (3d86f45) held
+# 512,243 um2 of cells and macros, 54.7% of the frozen outline's core, so
+# 56% asks for a core of about 914,700 um2. the 1,376.16 x 687.96 um outline
+# with margins of 16 sites and 2 rows leaves a core of 2,835 sites by 178
+# rows (1,360.80 x 672.84 um, 915,600 um2).
+set die_width 1376.16
+set die_height 687.96
 set margin_x 7.68
 set margin_y 7.56
 initialize_floorplan -site CoreSite \
@@ -87,15 +86,18 @@ cut_rows -halo_width_x 10 -halo_width_y 5
 # pins on the south edge (the tile-buffer port edge), grouped by interface
 # from west to east: bist, read, clk at the middle, write-back, then
 # sequencer, reset, identity and scan. each group is spread evenly over its
-# share of the edge, in bit order, on vertical Metal4 tracks.
+# share of the edge, in bit order, on vertical Metal4 tracks. the shares
+# are of the 1,391.04 um outline frozen with the RTL, so the pins keep their
+# places from the west corner in the smaller outline.
+set pin_span 1391.04
 proc engine_pins {patterns from to} {
-  global die_width site
+  global pin_span site
   set names {}
   foreach pattern $patterns {
     lappend names {*}[lsort -dictionary [lmap port [get_ports $pattern] {get_name $port}]]
   }
-  set left [expr {$from * $die_width}]
-  set step [expr {($to - $from) * $die_width / [llength $names]}]
+  set left [expr {$from * $pin_span}]
+  set step [expr {($to - $from) * $pin_span / [llength $names]}]
   foreach name $names {
     set x [expr {$site * round(($left + $step / 2) / $site)}]
     place_pin -pin_name $name -layer Metal4 -location [list $x 0.5] -pin_size {0.2 1.0} -force_to_die_boundary
