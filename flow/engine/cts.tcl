@@ -94,17 +94,19 @@ foreach inst [$block getInsts] {
 }
 
 # useful skew for three register groups of the build loop (Kampar-EDT plan,
-# Clock trees). a group's registers on each leaf move behind a buffer of
-# their own on that leaf, placed amid them. the pop decision reaches these
-# registers last, while their outputs have time to spare.
+# Clock trees). a group's registers on each leaf move behind buffers of their
+# own on that leaf, placed amid them, the last cell named driving them. the
+# pop decision reaches these registers last, while their outputs have time
+# to spare. an sg13g2_buf_1 driving the registers itself gave 182 ps of clock
+# slew at the typical corner, over the 150 ps limit.
 set skew_groups {
-  stack_entries {^u_build\.(pair_height|pair_product|slot_height|slot_dy|slot_orient|spare)\\?\[} sg13g2_buf_1
-  pixel_payload {^(pixel_dy|pixel_orient)\\?\[} sg13g2_buf_1
-  pop_operands {^(pixel_height|u_build\.pair_span)\\?\[} sg13g2_buf_4
+  stack_entries {^u_build\.(pair_height|pair_product|slot_height|slot_dy|slot_orient|spare)\\?\[} {sg13g2_buf_1 sg13g2_buf_2}
+  pixel_payload {^(pixel_dy|pixel_orient)\\?\[} {sg13g2_buf_1 sg13g2_buf_2}
+  pop_operands {^(pixel_height|u_build\.pair_span)\\?\[} {sg13g2_buf_4}
 }
 set dbu [$block getDbUnitsPerMicron]
 set skew_count 0
-foreach {group pattern cell} $skew_groups {
+foreach {group pattern cells} $skew_groups {
   set leaves [dict create]
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isSequential] && [regexp $pattern [$inst getName]]} {
@@ -120,14 +122,21 @@ foreach {group pattern cell} $skew_groups {
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
     }
-    set count [llength $names]
-    insert_buffer -buffer_cell $cell -net [get_nets $net] -load_pins [lmap name $names {get_pins $name/CLK}] \
-      -buffer_name clkskew_${group}_$skew_count -net_name clknet_skew_${group}_$skew_count \
-      -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+    set location [list [expr {$sum_x / [llength $names] / $dbu}] [expr {$sum_y / [llength $names] / $dbu}]]
+    set loads [lmap name $names {get_pins $name/CLK}]
+    set stage 0
+    foreach cell [lreverse $cells] {
+      insert_buffer -buffer_cell $cell -net [get_nets -of_objects [lindex $loads 0]] -load_pins $loads \
+        -buffer_name clkskew_${group}_${skew_count}_$stage -net_name clknet_skew_${group}_${skew_count}_$stage \
+        -location $location
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction == output"]
+      set loads [get_pins [get_full_name [get_cells -of_objects $driver]]/A]
+      incr stage
+    }
     incr skew_count
-    incr registers $count
+    incr registers [llength $names]
   }
-  puts "cts: $group, $registers registers on [dict size $leaves] leaves behind $cell"
+  puts "cts: $group, $registers registers on [dict size $leaves] leaves behind [join $cells { and }]"
 }
 
 global_connect
