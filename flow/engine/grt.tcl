@@ -27,7 +27,9 @@ global_route -start_incremental
 # half the kit's 2.5 ns slew limit, because a weak gate on a long routed net
 # from the stack macro's read data came out 0.9 ns late once extracted
 repair_design -slew_margin 50 -cap_margin 20
-repair_timing -setup -setup_margin 0.05
+# no buffer removal: taking a net out inside the incremental route stopped
+# the first release 1.2 run with GRT-0228 (edge usage 65535)
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.03
 global_connect
 region_adopt build_loop
