@@ -361,6 +361,28 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
 }
+# A partition output drives its top net through the partition's own port
+# buffer, sized for the 10 fF of the partition's constraints. In release-3
+# engine 2's scan_out[0] drove 0.13 pF to its top port at 0.80 ns of slew and
+# missed setup by 0.19 ns, beyond what sizing at the top can reach. A
+# partition output on a failing path gets an sg13g2_buf_4 at its pin.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+set partition_outputs {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 -slack_max 0] {
+  foreach pin [[$path_end path] pins] {
+    if {[get_property $pin direction] eq "output" && [get_property [get_cells -of_objects $pin] ref_name] eq "kampar_engine"
+        && [lsearch -exact $partition_outputs [get_full_name $pin]] < 0} {
+      lappend partition_outputs [get_full_name $pin]
+    }
+  }
+}
+foreach name $partition_outputs {
+  lassign [[sta::sta_to_db_pin [get_pins $name]] getAvgXY] found x y
+  set buffer ${prefix}_pin_drive_[incr drive_count]
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins $name]] -buffer_name $buffer \
+    -net_name ${buffer}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  puts "eco: $name drives through $buffer"
+}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
