@@ -12,18 +12,25 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-Release 1.1 is signed off. One run of ``make release`` from a clean checkout
-of commit ``31884e8`` with an empty build folder (2026-12-23-release-2) gave
-SIGNOFF PASS at the release bars for both levels, and its own reports and
-hand-off views come from the same run. Its databases are byte-identical to
-those of 2026-12-23-engine-18 and 2026-12-23-top-14. Release 1.0
-(2026-12-23-release-1, tag ``v1.0``) differs only in the top's hold repair
-on the reset pins (top hold +0.004 ns there, +0.083 ns in release 1.1).
-Unless another run is
-named, other figures come from the ``make signoff`` run 2026-12-23-signoff-1
-(commit ``7bfeaea``) or its databases, whose top differs from the release only
-by the repair after routing. Figures that rest on the partition's timing model
-or power figure rather than its layout are marked as estimates.
+Release 1.1 (2026-12-23-release-2, commit ``31884e8``, tag ``v1.1``) is the
+signed-off release, and its hand-off views are the last that were written.
+Release 1.2 is not signed off. Its build, one run of ``make signoff`` from a
+clean checkout of commit ``d708737`` (2026-12-24-release-3), gave the
+partition SIGNOFF PASS with its margin goals in a ``signoff run --record`` of
+its own, and the top, with the repair of ``58ff3f7``, SIGNOFF FAIL on setup
+alone (-0.103 ns, Open items). The run's own sign-off stopped at once, since
+sign-off refuses to write the record in a release run, and the project's
+reports that read the sign-off runs (flat timing, clock skew, IR drop) failed
+without them. The run was stopped during the read latency test on the routed
+netlists, before the scan shift simulation and ``make handoff``.
+
+Figures come from 2026-12-24-release-3 where it produced them: the flows' own
+reports of both levels, the channel and utilization reports, and the read
+latency test on the RTL. Other figures name their run. Unless another run is
+named, those come from the ``make signoff`` run 2026-12-23-signoff-1 (commit
+``7bfeaea``) or its databases, which hold the partition of release 1.1.
+Figures that rest on the partition's timing model or power figure rather than
+its layout are marked as estimates.
 
 Pins and edges
 --------------
@@ -99,8 +106,8 @@ as it stood in 2026-12-23-signoff-1.
      - TopMetal2
      - both ends of every TopMetal2 strap (Power below)
 
-The gaps between engines 0 and 1 and between engines 2 and 3 are 20.16 um wide
-(channel report of 2026-12-23-signoff-1). The script places each group as one
+The gaps between engines 0 and 1 and between engines 2 and 3 are 21.60 um wide
+(channel report of 2026-12-24-release-3). The script places each group as one
 block inside its region, in the order in which it lists the group's pins. The
 ports in the gap between engines 0 and 1 are left free within it. The pin
 placer puts pins on the west and east edges on Metal3 and chooses Metal2 or
@@ -117,9 +124,12 @@ not fixed and can be moved at the chip's request. Each engine's scan pins are
 placed on the die edge nearest the east end of its port edge, where the
 partition has its own scan pins. A move
 takes a new floorplan and route of the top, and the scan outputs have the
-block's least output margin: ``scan_out[9]``, driven by engine 2's chain 1,
-meets output setup by 0.188 ns in functional mode at the slow corner
-(2026-12-23-signoff-1, estimate).
+block's least output margin. In 2026-12-24-release-3 ``scan_out[8]``, driven
+by engine 2's chain 0, missed output setup by 0.19 ns in functional mode at
+the slow corner, because the partition's port buffer is sized for its 10 fF
+budget and drove 0.13 pF of top wire. The top's repair rounds buffer such a
+partition output at its pin (``58ff3f7``), after which the scan outputs met
+setup in that run's sign-off of the top.
 
 Nets across the macro rows
 --------------------------
@@ -136,11 +146,9 @@ an RTL signal, when the kinds do not add up to the total, or when the plan's
 rows do not add up to its count. It also writes every crossing net with its
 kind to ``build/report/channels_nets.txt``.
 
-The routed top of 2026-12-23-release-2 has 464 crossing functional nets. The
-breakdown below was read with the report of commit ``c084b95`` on the placed
-database (``3_3_detail_place.odb``) of a build of commit ``3d86f45`` through
-``make top-place``, where 455 cross. The release run will renew it on the
-routed database.
+In the routed top of 2026-12-24-release-3 467 functional nets cross, 326 in
+the spine and 141 in the end lanes, with 2 scan and 6 clock nets besides. The
+breakdown below is that run's channel report.
 
 .. list-table::
    :header-rows: 1
@@ -150,43 +158,48 @@ routed database.
      - Nets
      - Largest groups (nets)
    * - plan signals
-     - 354
-     - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (50),
-       ``u_tile_buffer.north_word`` (45), ``bist_data`` (33),
-       ``bist_buffer_data`` (32)
+     - 368
+     - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (58),
+       ``bist_data`` (39), ``bist_buffer_data`` (33), ``engine_bist_dout`` (32)
    * - reset and scan-enable trees
-     - 11
-     - ``scan_en`` (5), ``core_rst_n`` (3), ``test_mode`` (3)
+     - 20
+     - ``scan_en`` (11), ``core_rst_n`` (6), ``test_mode`` (3)
    * - buffered segments of plan signals
-     - 58
-     - ``bist_buffer_data`` (32), ``bist_buffer_addr`` (8),
-       ``packer_read_addr`` (7), ``row_pass`` (2), ``bist_buffer_macro`` (2)
+     - 47
+     - ``bist_buffer_data`` (31), ``packer_read_addr`` (5),
+       ``bist_buffer_addr`` (3), ``row_pass`` (2), ``ingest_bank`` (1)
    * - others
      - 32
-     - ``engine_bist_dout`` (17), scan chain links (6),
-       ``u_bist_port.engine_index`` (3)
+     - ``engine_bist_dout`` (17), ``u_tile_buffer.read_data`` (4),
+       ``u_bist_port.engine_index`` (3), scan chain links (2)
    * - total
-     - 455
+     - 467
      -
 
 The column words carry both the southbound write bus and the northbound
 column-pass lanes, and ``row_merge`` is the south row word under the name that
-synthesis kept. The plan's signals cross on 354 nets. None of the 16 scan
+synthesis kept. The plan's signals cross on 368 nets. None of the 16 scan
 pins of engines 2 and 3 cross, because those pins are on the south edge, and
 ``scan_en``, ``test_mode`` and the core reset are counted with the trees. The
 last stage of the stack read-back mux is placed south of the line, so 32 nets
 carry the 64 read-back signals of engines 2 and 3 north, and 17 partial muxes
 of engines 0 and 1 cross south to reach it (counted with the others). Every bit
-of the north row word crosses, and 16 bits cross more than once, because part
-of its merge with the south row word (``bist_data``, for the output packer) is
-placed north of the line (81 nets against the plan's 66).
+of the north row word crosses. Its merge with the south row word
+(``bist_data``, for the output packer) is placed partly on each side of the
+line, so the north row word crosses on 73 nets and the south row word on 59,
+against 66 each in the plan.
 
-The nets beyond the plan (455 against 409) come mainly from buffering. The
-BIST port's request register drives the engines on both sides, and its buffer
-trees split before they reach the rows, so each of the 32 data and 8 address
-bits crosses twice, once on the way to engine 2 and once on the way to engine 3.
-Among the others, 6 nets cross only to reach the scan input of the next
-flip-flop in a top scan chain.
+Against the plan's rows, the BIST port and the stack macros of engines 2 and 3
+cross on 81 nets against 112, and the scan, test mode and reset row on none
+against 19, since those nets are counted as trees. The write bus, the
+column-pass lanes and the sequencer cross on as many nets as planned, and the
+arbiter's two control rows on 42 against 33. The nets beyond the plan (467
+against 409) come mainly from buffering. The BIST port's request register
+drives the engines on both sides, and its buffer trees split before they reach
+the rows, so 31 of its 32 data bits and 3 of its address bits cross twice,
+once on the way to engine 2 and once on the way to engine 3. Among the others,
+2 nets cross only to reach the scan input of the next flip-flop in a top scan
+chain.
 
 Clocks
 ------
@@ -238,12 +251,12 @@ slow corner, and 4 from ``axi_clk`` to ``clk``, with +3.727 ns. No later run
 has reported them by group. The hold miss of that run lay on the first stage
 of the window-event crossing (``event_toggle`` to ``u_axi_regs.event_previous``,
 -0.239 ns at the fast corner). Hold repair has since put two delay cells on
-that path. In flat timing at commit ``7a7ac64`` on the databases of
-2026-12-23-signoff-1 it holds by 0.102 ns at the fast corner with the 0.30 ns
-hold uncertainty between the clocks, so it holds while ``axi_clk`` reaches its
-pin up to about 0.35 ns after ``clk``. The top's sign-off in
-2026-12-23-signoff-1 meets hold on every path at every corner, with a worst
-of +0.083 ns in functional mode at the fast corner.
+that path. In the top's own timing of 2026-12-24-release-3 it holds by
+0.12 ns at the fast corner with the 0.30 ns hold uncertainty between the
+clocks, so it holds while ``axi_clk`` reaches its pin up to about 0.37 ns
+after ``clk``. That timing meets hold on every path at every corner, with a
+worst of +0.079 ns in functional mode at the fast corner. The top's sign-off,
+which also times shift mode, did not run in 2026-12-24-release-3.
 
 In chip-level timing ``axi_clk`` must be generated from the same source as
 ``clk`` through the divider, so that the two clock pins of the block's model
@@ -251,8 +264,10 @@ are related. The insertion delay from the ``clk`` pin to the flip-flops of both
 levels is 2.0 to 4.7 ns at the slow corner and 0.8 to 2.0 ns at the fast
 corner, and from the ``axi_clk`` pin 2.97 to 2.98 ns and 1.25 to 1.26 ns, with
 the 5% late derate (flat timing at ``7a7ac64`` on the databases of
-2026-12-23-signoff-1). The
-Kampar-EDT plan gives these figures by group in "Measured clock arrival".
+2026-12-23-signoff-1, with the partition of release 1.1). The flat timing of
+2026-12-24-release-3 failed, so these figures have not been read on
+release 1.2. The Kampar-EDT plan gives them by group in "Measured clock
+arrival".
 
 Resets
 ------
@@ -298,12 +313,14 @@ stage cannot fail. In ``test_mode`` the synchronizers are bypassed and both
 resets come straight from the pins. The shift constraints time them as ports,
 ``rst_n`` against ``clk`` and ``axi_rst_n`` against ``axi_clk``, driven by the
 tester in step with the clock. The top's repair after routing takes that
-shift-mode hold check too (2026-12-23-top-14), and in 2026-12-23-release-2
-the reset pins meet it with at least 0.08 ns at every corner. The top's
-testbench applies each reset alone at
+shift-mode hold check too (2026-12-23-top-14). The reset pins met it with at
+least 0.08 ns at every corner in the sign-off of 2026-12-23-release-2, the
+last that timed shift mode. The top's testbench applies each reset alone at
 its minimum length in mid-window (``reset_core``, ``reset_axi``) and both
 together (``reset_both``). These runs passed in 2026-12-23-signoff-1 on the
-RTL and on the synthesized and routed netlists.
+RTL and on the synthesized and routed netlists, and on the RTL of commit
+``3d86f45``, which release 1.2 ships, in 2026-12-24-rtl-3. The runs on the
+netlists of 2026-12-24-release-3 belong to its sign-off, which did not run.
 
 Port timing
 -----------
@@ -358,17 +375,23 @@ detector is adjacent, the distance stream 3.8 ns, and AXI4-Lite 8.5 ns of its
 16.94 ns period because the fabric is far. The other functional ports take
 half the core period, and every port a quarter of the shift period.
 
-In 2026-12-23-signoff-1 that mean is 2.702 ns for ``clk`` and 2.832 ns for
+Sign-off allows each port register 0.5 ns from the mean clock arrival in
+functional mode. It measures the mean and the port registers' spread, so neither has been
+measured on the top of release 1.2, whose sign-off did not run. In
+2026-12-23-signoff-1 the mean was 2.702 ns for ``clk`` and 2.832 ns for
 ``axi_clk`` at the slow corner, and 1.126 and 1.193 ns at the fast corner.
-Sign-off allows each port register 0.5 ns from it in functional mode. The
-widest ``clk`` port register is ``u_output_packer.credits[1]`` at 0.493 ns
-before the mean (slow corner), so the bound is met with 7 ps to spare, and the
-``axi_clk`` port registers lie within 0.007 ns. The top's worst setup path
-starts at a port (``edge_valid`` to ``u_ingest.beat_count[10]``, +0.075 ns at
-the slow corner), so the edge stream's 3.4 ns budget outside the block must
-be kept. The worst output setup is +0.188 ns (``scan_out[9]``, slow corner,
-estimate) and the worst output hold +0.153 ns (``s_axi_arready``, fast
-corner).
+The widest ``clk`` port register was ``u_output_packer.credits[1]`` at
+0.493 ns before the mean (slow corner), 7 ps inside the bound, and the
+``axi_clk`` port registers lay within 0.007 ns. The worst setup path of that
+top started at a port (``edge_valid`` to ``u_ingest.beat_count[10]``,
++0.075 ns at the slow corner), so the edge stream's 3.4 ns budget outside the
+block must be kept, and its worst output hold was +0.153 ns
+(``s_axi_arready``, fast corner).
+
+In the sign-off of the top of 2026-12-24-release-3, with the repair of
+``58ff3f7``, the worst setup path runs inside the top from
+``u_tile_buffer.row_returned[6]`` to ``u_output_packer.fifo_data[48]`` and
+misses by 0.103 ns (Open items).
 
 The constraints compute the mean when they are read. Read with both levels'
 netlists flat, they also count the partitions' registers, which are clocked
@@ -398,10 +421,12 @@ Chains    Level          Clock       Flip-flops          Pins
 19        top            ``axi_clk`` 104                 north-east strip
 ========= ============== =========== =================== ===================================
 
-The lengths are those of the routed databases of 2026-12-23-release-1,
-through which every chain was shifted in simulation (``tests/scan``, run
-2026-12-23-probe-1); a copy with one chain link cut fails. ``make report``
-runs the same simulation on both routed databases in every ``make signoff``.
+The lengths are those stitched in 2026-12-24-release-3 (the flows' own scan
+reports), the same as in release 1.1. ``make report`` shifts every chain of
+both routed databases in simulation (``tests/scan``) in every ``make
+signoff``, and a copy with one chain link cut fails (2026-12-23-probe-1). It
+last did so on the databases of 2026-12-23-release-2. 2026-12-24-release-3
+was stopped before that simulation.
 The top's netlist there holds the partitions as empty cells, so chains 16 to
 19 are simulated alone and the partitions' chains in the partition's
 netlist.
@@ -452,7 +477,8 @@ any access accepted later, and accesses may follow on consecutive edges.
 domain entering reset. The protocol is specified in the Kampar-EDT interface,
 "BIST port". The ``bist`` run of the top's testbench writes and reads every
 macro port and passed in 2026-12-23-signoff-1 on the RTL and on the
-synthesized and routed netlists.
+synthesized and routed netlists, and on the RTL of commit ``3d86f45`` in
+2026-12-24-rtl-3.
 
 Power
 -----
@@ -486,6 +512,9 @@ pins lies outside this block's budget.
 
 The specification allows a static drop of 3% per rail, summed over the
 levels, since the partition's drop adds to the top's. Each level has 1.5%.
+The drop is analysed by each level's sign-off, and the IR drop report of
+2026-12-24-release-3 failed because neither sign-off ran. The figures below
+are those of release 1.1's layouts.
 
 ========================== ======== ================= ================= =================================
 Level                      Limit    ``VDD``           ``VSS``           Run
@@ -503,7 +532,7 @@ top draws each partition's current at its supply pins from the 13.66 mW of
 the partition's own run (2026-12-23-engine-18), so the top's figure and the
 sum are estimates. The sum adds the worst drop of each level wherever it lies.
 The top's drop at the partitions' supply pins is 2.19 to 2.22 mV on ``VDD``
-and 2.07 to 2.09 mV on ``VSS``.
+and 2.07 to 2.09 mV on ``VSS`` (2026-12-23-signoff-1).
 
 Views and timing models
 -----------------------
@@ -529,8 +558,9 @@ File                                          Contents
 ============================================= =====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The released set was written by ``make handoff`` in
-2026-12-23-release-2.
+``fast_1p32V_m40C``. The last set was written by ``make handoff`` in
+2026-12-23-release-2, for release 1.1. 2026-12-24-release-3 was stopped before
+``make handoff``, so release 1.2 has no view set and no ``MANIFEST.sha256``.
 
 Timing models
 ~~~~~~~~~~~~~
@@ -551,21 +581,24 @@ matching corner of the chip. A model holds only the paths at the block's
 boundary, so chip timing that reads ``kampar_edt_*.lib`` does not see the
 block's internal paths. Those are covered by the sign-off of each level. The
 top's times its netlist and parasitics with ``kampar_engine_*.lib`` for the
-partitions (setup +0.075 ns slow, hold +0.083 ns fast,
-2026-12-23-release-2), and the partition's times its own layout (setup
-+0.006 ns slow, hold +0.033 ns fast, 2026-12-23-engine-18). In
-2026-12-23-top-5, the last run that compared them,
-the sessions that wrote the top's models reported the same worst slacks as
-that run's sign-off.
+partitions, and the partition's times its own layout. On the build of
+2026-12-24-release-3 the partition's sign-off gave setup +0.207 ns slow and
+hold +0.050 ns fast, and the top's, with the repair of ``58ff3f7``, setup
+-0.103 ns slow (functional mode) and hold +0.079 ns fast. In 2026-12-23-top-5, the last run that
+compared them, the sessions that wrote the top's models reported the same
+worst slacks as that run's sign-off.
 
 ``make report`` times both netlists flat, with four copies of the partition's
 parasitics and the constraints as sign-off resolved them on the top (Port
-timing). At commit ``7a7ac64`` on the databases of 2026-12-23-signoff-1, flat
-setup is +0.006 ns at the slow corner and flat hold +0.033 ns at the fast
-corner. Both worst paths lie inside the partitions and equal the partition's
-own figures (2026-12-23-engine-18), where the top's own are +0.075 ns and
-+0.083 ns in functional mode. The paths across the partition pins, from the
-same report:
+timing). In 2026-12-24-release-3 it stopped at both corners with ``no
+constraints as sign-off read them``, because no sign-off run had written
+them, so release 1.2 has no flat timing. At commit ``7a7ac64`` on the
+databases of 2026-12-23-signoff-1, which hold the partition of release 1.1,
+flat setup was +0.006 ns at the slow corner and flat hold +0.033 ns at the
+fast corner. Both worst paths lay inside the partitions and equalled the
+partition's own figures (2026-12-23-engine-18), where the top's own were
++0.075 ns and +0.083 ns in functional mode. The paths across the partition
+pins, from the same report:
 
 ============= ====================== ===================== ====================== =====================
 Partition     Inputs, setup slow     Inputs, hold fast     Outputs, setup slow    Outputs, hold fast
@@ -576,8 +609,8 @@ Partition     Inputs, setup slow     Inputs, hold fast     Outputs, setup slow  
 ``u_engine3`` +0.622                 +0.113                +2.515                 +0.657
 ============= ====================== ===================== ====================== =====================
 
-Slacks in ns. The worst input setup path of every engine ends in its read
-FIFO (``u_read_fifo.data_q``) and starts at the tile buffer's
+Slacks in ns. The worst input setup path of every engine ended in its read
+FIFO (``u_read_fifo.data_q``) and started at the tile buffer's
 ``column_returned`` or ``bist_returned`` registers.
 
 Abstracts
@@ -586,10 +619,13 @@ Abstracts
 Both abstracts are written by ``write_abstract_lef -bloat_occupied_layers``.
 In the top's abstract of 2026-12-23-top-5, the last that was read, the
 obstructions covered every layer from Metal1 to TopMetal2 above y = 10.71 um,
-so no chip net can pass over the block. The partition's abstract is 1,391.04 x
-695.52 um (the die of 2026-12-23-engine-18), with its 256 signal pins,
-``clk`` among them, on Metal4 along its south edge, ``clk`` at the middle of
-that edge, and its supply pins on TopMetal1.
+so no chip net can pass over the block. The partition's abstract is
+1,376.16 x 687.96 um (the die of 2026-12-24-release-3, core 1,360.80 x
+672.84 um), with its 256 signal pins, ``clk`` among them, on Metal4 along its
+south edge, and its 18 ``VDD`` and 18 ``VSS`` pins on TopMetal1. The signal
+pins keep the places, measured from the west corner, that they had in the
+1,391.04 um outline of release 1.1. ``clk`` is therefore at x = 695.52 um,
+7.44 um east of the middle of the edge.
 
 From commit ``a4ad7c7`` on, the partition's abstract carries antenna data
 taken from its layout. ``flow/engine/abstract.tcl`` adds to every signal pin
@@ -621,12 +657,22 @@ merged layout, or protect each input of the block with a diode.
 Open items
 ----------
 
-These items stand against the block as delivered. Nothing is pending at
-sign-off (``signoff/pending`` is empty).
+These items stand against release 1.2 as built in 2026-12-24-release-3.
+``signoff/pending`` is empty. The partition is signed off in a run of its
+own; the top is not.
 
-* Two margins are thin. The partition meets setup by 0.006 ns
-  (2026-12-23-release-2), and the widest ``clk`` port register lies 0.493 ns
-  from the mean against the 0.5 ns bound (2026-12-23-release-2).
+* The top misses setup by 0.103 ns in functional mode at the slow corner, on
+  four endpoints from ``u_tile_buffer.row_returned[6]`` to
+  ``u_output_packer.fifo_data``. A hold delay cell of 0.74 ns
+  (``sg13g2_dlygate4sd3_1``) stands on that register's output, ahead of an
+  ``sg13g2_or4_2`` that the hold path and these setup paths share. The
+  partition outputs that missed first (engine 2's ``scan_out[0]`` to the
+  top's ``scan_out[8]``, -0.19 ns) are buffered at their pins since
+  ``58ff3f7``.
+* The flat timing, clock skew and IR drop reports failed for want of the
+  sign-off runs. The read latency test on the routed netlists was stopped
+  before it finished, and the scan shift simulation and ``make handoff`` were
+  not reached.
 * Under a stricter reading of the kit's antenna deck, in which only a diode
   protects a gate, three gate inputs of the top read cumulative ratios of
   200.1 to 205.1 against 200: an or4 input on

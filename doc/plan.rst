@@ -477,9 +477,10 @@ Group                           Placement in the tree
 partition registers             leaves of the partition's own tree, rooted at its
                                 clock pin; registers that the builder hangs on a
                                 trunk buffer get a leaf buffer of their own
-partition build loop            up to three rounds of useful skew after routing, one
-                                ``sg13g2_buf_2`` each, on registers with slack to
-                                spare at their outputs
+partition build loop            three groups clocked late for useful skew, set in
+                                the clock-tree stage: on each leaf a group's
+                                registers stand behind a buffer of their own
+                                (table below)
 top registers                   leaves of the top's tree, as in the partition
 top clock gates                 hung one level up for each 0.14 ns by which their
                                 registers come after the mean of all registers
@@ -493,6 +494,25 @@ partitions                      clock pins on the top's register tree; their own
 ``axi_clk`` registers           a chain of buffers at the root brings their mean to
                                 that of the ``clk`` registers
 =============================== ===================================================
+
+The build loop's useful skew serves the registers that take the pop decision
+last while their outputs have time to spare. A group's latency is the mean
+added delay from the leaf net to its registers' clock pins, read on the
+routed partition of run 2026-12-24-release-3 at the slow corner.
+
+============== ====================================================== ============================ ========
+Group          Registers                                              Leaf buffers                 Latency
+============== ====================================================== ============================ ========
+stack_entries  ``u_build`` ``pair_height``, ``pair_product``,         ``sg13g2_buf_1``, then       0.27 ns
+               ``slot_height``, ``slot_dy``, ``slot_orient``,         ``sg13g2_buf_2``
+               ``spare`` (255)
+pixel_payload  ``pixel_dy``, ``pixel_orient`` (13)                    ``sg13g2_buf_1``, then       0.25 ns
+                                                                      ``sg13g2_buf_2``
+pop_operands   ``pixel_height``, ``u_build.pair_span`` (36)           ``sg13g2_buf_4``             0.15 ns
+============== ====================================================== ============================ ========
+
+No other register of the partition is skewed, and no buffer is added on one
+of its clock pins after routing.
 
 The partition's Liberty view carries its insertion delay as the clock tree
 path of its clock pin, and its port timing includes it. The top's tree is built
@@ -695,7 +715,12 @@ outline at 2:1                           about 1,355 x 677 um
 ======================================== =====================
 
 The final outline follows the first placement. It is set from the placed cell
-area once ``FifoDepth`` is fixed, at the same 56%.
+area once ``FifoDepth`` is fixed, at the same 56%. The RTL freeze fixed
+1,391.04 x 695.52 um. Once the build's unused logic came out, the routed
+partition held 512,243 um2 of cells and macros, 54.7% of that core, so the
+outline is now 1,376.16 x 687.96 um with a core of 1,360.80 x 672.84 um
+(915,600 um2, 55.7% in run 2026-12-24-engine-22). The port pins keep their
+places measured from the partition's west corner.
 
 The tile-buffer port runs along one long edge, south in the partition's own
 frame, and carries every signal pin. The two stack macros sit along the

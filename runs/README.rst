@@ -63,4 +63,11 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-24-rtl-3               both           synthesis,      n/a        n/a       n/a    n/a        n/a   see record   ``3d86f45``, partition without
                                               RTL proofs,                                                               the ``moves`` arm and drop
                                               function checks                                                           logic
+2026-12-24-engine-21           kampar_engine  placement       -2.202     -698.6    n/a    n/a        n/a   n/a          ``d769608``, build loop region,
+                                                                                                                        best of four trials
+2026-12-24-engine-22           kampar_engine  GDS, views      +0.149     0         +0.040 0          0     510,275      ``985de89``, new outline and
+                                                                                                                        planned useful skew
+2026-12-24-release-3           both           GDS; partition  -0.103     -0.348    +0.050 0          0     see record   ``d708737``, make signoff from
+                                              SIGNOFF PASS,                                                             a clean checkout; top with the
+                                              top FAIL                                                                  repair of ``58ff3f7``
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -13,32 +13,65 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The routed top (run 2026-12-23-release-2): engines 0 and 1 in the north row, 2
-and 3 mirrored in the south row, the eight buffer macros back to back in two
-rows split by the 240 um spine, the port logic in the channels and strips.
+The routed top of the release 1.2 build (run 2026-12-24-release-3, flow of
+`58ff3f7`): engines 0 and 1 in the north row, 2 and 3 mirrored in the south
+row, the eight buffer macros back to back in two rows split by the 240 um
+spine, the port logic in the channels and strips.
 
 ## Status
 
-**Release 1.1 is signed off.** One run of `make release` from a clean
-checkout of `31884e8` with an empty build folder (record
-2026-12-23-release-2, 77 minutes) built both levels from RTL to GDS and gave
-SIGNOFF PASS at the release bars for the partition `kampar_engine` and the
-top `kampar_edt`, with the pending list empty and the die-area goals met. The
-project's own reports, the scan shift simulation of both routed databases and
-the hand-off views of `make handoff` come from the same run. The commits
-after `31884e8` change only the README, the documents and the run records.
-Tag `v1.1`.
+**Release 1.1 remains the signed-off release** (tag `v1.1`, one `make
+release` from a clean checkout of `31884e8`, run 2026-12-23-release-2, SIGNOFF
+PASS at the release bars for both levels). It stays buildable from its tag.
 
-Release 1.1 differs from release 1.0 (tag `v1.0`, run 2026-12-23-release-1
-at `e53d431`) only in the top's repair after routing, which now takes the
-reset pins' hold in shift mode (run 2026-12-23-top-14): the top's hold
-margin went from +0.004 to +0.083 ns. The partition is byte-identical.
+**Release 1.2 is not signed off and not tagged.** Its partition is closed at
+the new margin goals; its top misses setup by 0.103 ns. The work of release
+1.2:
 
-The RTL is frozen at `0c6de54`, and the top's tile buffer, bank arbiter and
-BIST port changed after it (see RTL freeze below).
+- The build unit's unused logic is out of the partition (`3d86f45`), and the
+  proofs now hold on the RTL that ships (2026-12-24-rtl-3).
+- The partition moved to the 2:1 outline at 56% (1,376.16 x 687.96 um) with
+  its pins at their places from the west corner.
+- The post-route useful skew and trial clock buffers of release 1.1 are gone;
+  three named register groups of the build loop are clocked late in the
+  clock-tree stage instead (2026-12-24-engine-22, Kampar-EDT plan, Clock
+  trees).
+- A placement region for the build loop was tried and is not used
+  (2026-12-24-engine-21).
+- The channel report breaks the crossing nets down by kind; GDS and SPEF are
+  written without time stamps.
 
-Every figure below is from 2026-12-23-release-2 at `31884e8` unless the row
-names another run.
+The build of release 1.2 is run 2026-12-24-release-3: `make signoff` from a
+clean checkout of `d708737` with the top's repair of `58ff3f7`. Sign-off
+refuses to write the record in a release run, so each level ran `signoff
+run` on that build as a run of its own:
+
+| Level | Sign-off on the release-3 build | Result |
+|---|---|---|
+| `kampar_engine` | `signoff run --record` | SIGNOFF PASS, 29 checks, goals met; its rows of `runs/signoff.csv` come from this run |
+| `kampar_edt` | `signoff run` | SIGNOFF FAIL on slack only: setup -0.103 ns at the slow corner in functional mode, 4 of 7,015 endpoints, `u_tile_buffer.row_returned[6]` to `u_output_packer.fifo_data[48]`, through a hold delay cell of 0.74 ns on the register's output; every other check run passed (listed in the release-3 record) |
+
+Partition figures, release 1.1 against the release 1.2 build:
+
+| Figure (partition, slow corner with OCV and 0.25 ns uncertainty) | Release 1.1 (release-2) | Release 1.2 build (release-3) | Goal |
+|---|---|---|---|
+| Setup slack | +0.006 ns | +0.207 ns | +0.10 ns |
+| Hold slack, every corner | +0.033 ns | +0.050 ns (fast) | +0.03 ns |
+| Useful skew | about 140 registers after routing, each behind a buffer of its own, and trial buffers | 304 registers in three groups, set at the clock tree, none after routing | planned at the clock tree |
+| Cells at synthesis | 15,755 | 14,730 | |
+| Cell area (routed, without macros) | 331,915 um2 | 317,041 um2 | |
+| Utilization (cells and macros over core) | 56.0% | 55.7% | 56% rounded |
+| Die area | 967,496 um2 | 946,743 um2 | 967,500 um2 |
+| Power (workload) | 13.66 mW | 13.18 mW | |
+| Widest port register from the mean | not recorded | 0.454 ns | 0.5 ns |
+
+Top figures of the release 1.2 build (functional mode, `signoff run` of
+release-3): setup -0.103 ns slow, hold +0.079 ns fast. Release 1.1's top had
+setup +0.075 ns and hold +0.083 ns. The own reports, the scan shift
+simulation, the latency test on the routed netlists and the hand-off views
+were not rerun on the release 1.2 build (release-3 record).
+
+The release 1.1 figures of both levels, signed off:
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -62,23 +95,30 @@ names another run.
 | Power, whole block (workload) | none | 77.55 mW, partition 13.66 mW | release-2 | recorded |
 | Coverage, lines and branches | 90% | top 99.8% and 99.4%, partition 100% and 100% | rtl-3 (`3d86f45`) | met |
 | Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-2 | within the ceiling |
-| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized | release-2 | within the ceiling |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized (14,730 in the release 1.2 build) | release-2, rtl-3 | within the ceiling |
 
 Closed: the specification, the review table, the reference model, the RTL;
 the testbench with gate-level runs of both levels; the directed latency test
 on the RTL and the routed netlists; proofs on the partition's envelope build;
-constraints of both levels and modes; both levels signed off at their frozen
-outlines from a clean checkout; flat timing across the levels; scan shift
-through every chain of both routed databases; the hand-off views.
+constraints of both levels and modes; both levels of release 1.1 signed off
+from a clean checkout; flat timing across the levels; scan shift through
+every chain of both routed databases; the hand-off views of release 1.1; the
+partition of release 1.2 at its margin goals.
 
-Open: nothing fails. Two margins are thin (partition setup 6 ps, the widest
-`clk` port register 7 ps inside its bound), and the weaknesses below are not
-mended.
+Open: the top of release 1.2 misses setup by 0.103 ns, so release 1.2 has no
+`make release` run and no tag; the top's record rows in `runs/signoff.csv`
+are still release-2's. The weaknesses below are not mended.
 
 The hand-off views (`build/handoff` of release-2, not committed): GDS,
 LEF, Liberty per corner, scan-inserted netlists, SPEF per corner and SDC per
 mode of both levels, with `MANIFEST.sha256` (`kampar_edt.gds` 8754ed29...).
-Their use is described in the integration notes.
+Their use is described in the integration notes. From `d964d24` on, the GDS
+library header carries no time stamp, and from `985de89` on the SPEF date
+lines are empty, so a rebuild that gives the same databases gives the same
+GDS and SPEF. The partition's GDS, streamed twice more from the DEF of
+release-3, came out byte for byte the same as the flow's (`dfeb3318...`).
+The top's GDS and two whole builds have not been compared; the Liberty views
+carry no date, and the netlists and LEF none either.
 
 ### RTL freeze
 
@@ -89,12 +129,13 @@ The outlines that join the limits as goals:
 
 | Level | Outline (die) | Goal | Basis |
 |---|---|---|---|
-| `kampar_engine` | 1,391.04 x 695.52 um, core 2,866 sites x 180 rows, 56.0% placed | 967,500 um2 | design area 526,313 um2 of engine-9 at 56%, 2:1 |
+| `kampar_engine` | 1,376.16 x 687.96 um, core 2,835 sites x 178 rows, 55.7% routed | 967,500 um2 | 512,243 um2 of cells and macros without the build's unused logic at 56%, 2:1 (engine-22); frozen at 1,391.04 x 695.52 um until `985de89` |
 | `kampar_edt` | 3,487.68 x 2,324.70 um | 8,108,000 um2 | 3:2, width set by the buffer macro rows and spine |
 
-Both levels are built at these outlines since commit `a4ad7c7`. The
-partition's outline narrowed the channels beside the partition rows from
-271.7 to 260.4 um.
+Both levels were built at the frozen outlines from commit `a4ad7c7` to
+release 1.1. The partition's frozen outline narrowed the channels beside the
+partition rows from 271.7 to 260.4 um; its release 1.2 outline gives them
+7.56 um back.
 
 After the freeze the top's tile buffer, bank arbiter and BIST port changed,
 with the new wrapper `kampar_keep_buffer` (run record 2026-12-23-rtl-2,
@@ -129,10 +170,17 @@ survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- The partition's setup margin is +0.006 ns and rests on useful skew: about
-  140 registers of the build loop are clocked late, and the loop spreads
-  along the stack macros' edge (engine-18). A placement region for the build
-  loop has not been tried.
+- The top of the release 1.2 build misses setup by 0.103 ns in functional
+  mode at the slow corner, on four endpoints from the tile buffer's
+  `row_returned[6]` to the output packer's `fifo_data`. Hold repair put an
+  `sg13g2_dlygate4sd3_1` (0.74 ns) on the register's output, which these
+  paths share with the hold-critical one (release-3).
+- The partition's clock-tree and global-route repairs leave rebuffers in
+  chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
+  path). The placement stage removes them; the later stages do not.
+- The partition's `clk` pin keeps its place from the west corner, 7.44 um
+  east of the middle of the smaller port edge, where the plan puts it at the
+  middle (within the 2% that the floorplan check allows).
 - The widest `clk` port register of the top is clocked 0.493 ns ahead of
   the mean against the 0.5 ns bound (`u_output_packer.credits[1]`, slow
   corner, release-2).
@@ -143,18 +191,17 @@ Known weaknesses, found in the runs and not yet mended:
 - The `moves` arm of the stack-top next state and the divider's drop logic
   were removed from `kampar_engine_build` after the RTL freeze (`3d86f45`,
   rtl-3), because `make prove-engine` showed them unused. The proofs now hold
-  on the RTL that ships. The routed databases, the release runs and the
-  hand-off views above are of the RTL before that change, and its gate-level
-  runs and layout come with the next release run.
+  on the RTL that ships. Release 1.1's databases and views are of the RTL
+  before that change.
 - Sign-off does not read the proofs, so the partition's survivor stays a
   survivor in its draw.
-- 464 functional nets cross the macro rows against the plan's 409 signals
-  (1.13 times, channel report at `e135019`). The channel report breaks the
-  count down by kind. On the placed top of a build of `3d86f45`, read with the
-  report of `c084b95`, the largest kind is the plan's signals (354 of 455
-  nets), and the largest beyond them is 58 buffered segments, extra crossings
-  of plan signals, mostly the BIST port's data and address. The routed top has
-  not been broken down yet (integration notes, Nets across the macro rows).
+- Functional nets across the macro rows exceed the plan's 409 signals: 464
+  on release 1.1's top (release-2) and 467 on the routed top of the release
+  1.2 build before the repair of `58ff3f7` (release-3, 326 spine, 141 end
+  lanes). The channel report breaks them down by kind: 368 carry the plan's
+  signals, 47 are buffered segments of plan signals (mostly the BIST port's
+  data), 20 belong to the reset and scan-enable trees and 32 are others
+  (integration notes, Nets across the macro rows).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
@@ -163,25 +210,28 @@ Known weaknesses, found in the runs and not yet mended:
   the end of the long wire to the new buffer's input; top-13 converged after
   three such splits, but a diode at the pin or a buffer midway along the wire
   would be the sound repair (top-13 record).
-- Three gate inputs of the top read cumulative antenna ratios of 200.1 to
-  205.1 against the rule's 200 under a stricter reading of the kit's antenna
-  deck, in which only a diode protects a gate (2026-12-23-probe-1, and the
-  same on the GDS of release-2): an
-  or4 input on `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of
-  `u_bank1_even` and `bist_din[14]` of `u_engine1`. The kit's deck, which
-  sign-off runs, and the router's check pass them; no diode was added.
+- Three gate inputs of release 1.1's top read cumulative antenna ratios of
+  200.1 to 205.1 against the rule's 200 under a stricter reading of the kit's
+  antenna deck, in which only a diode protects a gate (2026-12-23-probe-1, and
+  the same on the GDS of release-2): an or4 input on
+  `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of `u_bank1_even` and
+  `bist_din[14]` of `u_engine1`. The kit's deck, which sign-off runs, and the
+  router's check pass them; no diode was added. The stricter reading has not
+  been run on the release 1.2 build.
 
 ## Layout
 
 | Level | Outline | Picture |
 |---|---|---|
 | `kampar_edt` | 3,487.68 x 2,324.70 um (3:2) | [routed](doc/images/kampar_edt_route.png), [placement](doc/images/kampar_edt_place.png), [global-route congestion](doc/images/kampar_edt_congestion.png) |
-| `kampar_engine` | 1,391.04 x 695.52 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png) |
+| `kampar_engine` | 1,376.16 x 687.96 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png), [build loop region trial](doc/images/kampar_engine_loop_region.png) |
 
 The pictures are copied from the flow's reports by `make pictures`. The
-routed pictures are from 2026-12-23-release-2; the placement and congestion
-pictures were made again from the databases of 2026-12-23-release-1 in
-2026-12-23-probe-1, whose placement release-2 repeats. In the routed partition the two
+routed pictures and the partition's placement are from the release 1.2
+build (2026-12-24-release-3, the top with the repair of `58ff3f7`); the top's
+placement and congestion pictures are release 1.1's, made again from the
+databases of 2026-12-23-release-1 in 2026-12-23-probe-1. The region trial is
+the west region of 2026-12-24-engine-21, placed. In the routed partition the two
 stack macros face each other around their pin channel along the north edge,
 with the build loop and FIFOs between them and the tile-buffer port on the
 south edge.
@@ -203,9 +253,9 @@ four-state reset simulation, the proofs on the envelope build (`make
 prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
-partition's placement with the scan-shift simulation. It took 15 min 50 s on a
-clean clone of `d3451f3`, before the proofs joined it; they take about 3 minutes
-alone on three cores (2026-12-24-rtl-3).
+partition's placement with the scan-shift simulation. On a clean clone of
+`bcccad3` with an empty home it ended `ci: 12 passed, 0 failed` after 29
+minutes on three cores, beside a flow run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
@@ -213,7 +263,10 @@ last, since its levels check reads the partition's run), the project's own
 reports and the hand-off views. It runs every step and fails at the end if
 any step failed. `make release` is the same run with the release bars
 (`signoff run --release`), and took 77 minutes from an empty build folder on
-15 cores (2026-12-23-release-2). Its parts:
+15 cores (2026-12-23-release-2). A release run compares the figures with
+`runs/signoff.csv` and cannot write it, so after a change that moves them
+each level's `signoff run --record` must run, as a run of its own, before the
+release (2026-12-24-release-3). Its parts:
 
 | Target | Result |
 |---|---|
@@ -227,6 +280,11 @@ any step failed. `make release` is the same run with the release bars
 Other targets: `make place-engine`, `make top-place`, `make top-global-route`,
 `make report-interclock`, `make test-scan-top` (on the placed top), `make test-latency-gate` (the
 directed latency test on the routed netlists), `make prove-engine`.
+
+The build loop region of 2026-12-24-engine-21 is a placement trial, not part
+of the flow: `LOOP_REGION=west LOOP_FILL=0.75 make place-engine` (or
+`LOOP_REGION=under` with `LOOP_WIDEN`) in an empty build folder, since the
+stages are redone on their files' content, not on the environment.
 
 ## Documents
 
