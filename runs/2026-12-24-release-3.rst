@@ -64,8 +64,18 @@ came to -0.103 ns. ``signoff run signoff/kampar_edt.toml`` on that top::
 The four endpoints share ``u_tile_buffer.row_returned[6]``, whose output
 carries a hold delay cell (``hold14131``, ``sg13g2_dlygate4sd3_1``, 0.74 ns)
 ahead of an ``sg13g2_or4_2`` that both the hold-critical path and these setup
-paths take. Every other check of that sign-off run is listed in the
-README's Status.
+paths take. The cell is absent from the database after the first repair
+round and present after the second, so the second round's hold repair added
+it. That repair runs with the scan controls free, where shift paths already
+fail setup at the functional period (-3.9 ns in the flow's report), so it
+does not hold back for functional setup. A step that took such delay cells
+out before the hold repair was tried on this database and found none, since
+the cell comes from that same repair; it was not kept.
+
+The other checks of that sign-off run passed: lock, design, size, structure,
+crossings, equiv, parasitics, electrical, corners, antenna, placement, grid,
+bench, clocks, exceptions, constrained, sdc, coverage, routing, rtl, ir, lvs
+and mutants, with the rest still running when this record was written.
 
 The top's rows of ``runs/signoff.csv`` stay release-2's, since the top did
 not pass.

@@ -172,9 +172,12 @@ Known weaknesses, found in the runs and not yet mended:
 
 - The top of the release 1.2 build misses setup by 0.103 ns in functional
   mode at the slow corner, on four endpoints from the tile buffer's
-  `row_returned[6]` to the output packer's `fifo_data`. Hold repair put an
-  `sg13g2_dlygate4sd3_1` (0.74 ns) on the register's output, which these
-  paths share with the hold-critical one (release-3).
+  `row_returned[6]` to the output packer's `fifo_data`. The hold repair of
+  the top's second repair round put an `sg13g2_dlygate4sd3_1` (0.74 ns) on
+  the register's output, which these paths share with the hold-critical one;
+  it is absent after the first round. That repair runs with the scan
+  controls free, where shift paths already fail setup at the functional
+  period, so it does not hold back for functional setup (release-3).
 - The partition's clock-tree and global-route repairs leave rebuffers in
   chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
   path). The placement stage removes them; the later stages do not.
