@@ -402,6 +402,13 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
 unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
+# functional paths first, with the scan controls held, so that the repair
+# keeps their setup. with the controls free, shift paths already fail setup
+# at the functional period, and in release-3 the repair put a 0.74 ns delay
+# cell on u_tile_buffer.row_returned[6] that cost functional setup 0.10 ns.
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
