@@ -666,8 +666,10 @@ own; the top is not.
   ``u_output_packer.fifo_data``. A hold delay cell of 0.74 ns
   (``sg13g2_dlygate4sd3_1``) stands on that register's output, ahead of an
   ``sg13g2_or4_2`` that the hold path and these setup paths share. The
-  second repair round's hold repair added it; that repair runs with the scan
-  controls free and does not hold back for functional setup. The
+  second repair round's hold repair added it; that repair ran with the scan
+  controls free and did not hold back for functional setup. With the
+  two-pass hold repair of ``825600d`` the same routed top ends at
+  -0.010 ns (``packer_returned[6]`` to ``fifo_data[48]``, 2 endpoints). The
   partition outputs that missed first (engine 2's ``scan_out[0]`` to the
   top's ``scan_out[8]``, -0.19 ns) are buffered at their pins since
   ``58ff3f7``.

@@ -72,10 +72,24 @@ does not hold back for functional setup. A step that took such delay cells
 out before the hold repair was tried on this database and found none, since
 the cell comes from that same repair; it was not kept.
 
-The other checks of that sign-off run passed: lock, design, size, structure,
+The sign-off run ended ``SIGNOFF FAIL kampar_edt (not signed off): 29
+passed; failed: slack, record``. The record check compared with release-2's
+rows, which this top no longer matches (power 75.526 mW against 77.553 mW,
+setup -0.103 ns against +0.075 ns). Lock, design, size, structure,
 crossings, equiv, parasitics, electrical, corners, antenna, placement, grid,
-bench, clocks, exceptions, constrained, sdc, coverage, routing, rtl, ir, lvs
-and mutants, with the rest still running when this record was written.
+bench, clocks, exceptions, constrained, sdc, macros, gatesim, power,
+coverage, routing, rtl, ir, lvs, mutants, drc, levels and goals passed.
+
+``825600d`` repairs hold in two passes, functional paths first with the
+scan controls held and 0.1 ns of setup kept, then the shift paths. On a copy
+of this run's routed top, ``make top-finish`` with that script ended at
+setup -0.010 ns (TNS -0.017 ns) in functional mode and hold +0.079 ns at the
+fast corner in the flow's report, and ``signoff run --only slack`` read::
+
+    fail setup/func/slow_1p08V_125C: -0.010311 ns (at least 0),
+      u_tile_buffer.packer_returned[6]$_DFF_PN0_/Q to u_output_packer.fifo_data[48]$_DFF_P_/D;
+      2 of 7015 endpoints miss, by 0.01657 ns in all
+    figures: period_ns=8.47 setup_slack_ns=-0.010311 hold_slack_ns=0.037391
 
 The top's rows of ``runs/signoff.csv`` stay release-2's, since the top did
 not pass.

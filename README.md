@@ -25,7 +25,7 @@ release` from a clean checkout of `31884e8`, run 2026-12-23-release-2, SIGNOFF
 PASS at the release bars for both levels). It stays buildable from its tag.
 
 **Release 1.2 is not signed off and not tagged.** Its partition is closed at
-the new margin goals; its top misses setup by 0.103 ns. The work of release
+the new margin goals; its top misses setup by 0.010 ns. The work of release
 1.2:
 
 - The build unit's unused logic is out of the partition (`3d86f45`), and the
@@ -49,7 +49,8 @@ run` on that build as a run of its own:
 | Level | Sign-off on the release-3 build | Result |
 |---|---|---|
 | `kampar_engine` | `signoff run --record` | SIGNOFF PASS, 29 checks, goals met; its rows of `runs/signoff.csv` come from this run |
-| `kampar_edt` | `signoff run` | SIGNOFF FAIL on slack only: setup -0.103 ns at the slow corner in functional mode, 4 of 7,015 endpoints, `u_tile_buffer.row_returned[6]` to `u_output_packer.fifo_data[48]`, through a hold delay cell of 0.74 ns on the register's output; every other check run passed (listed in the release-3 record) |
+| `kampar_edt` | `signoff run` | SIGNOFF FAIL, 29 passed, failed slack and record: setup -0.103 ns at the slow corner in functional mode, 4 of 7,015 endpoints, `u_tile_buffer.row_returned[6]` to `u_output_packer.fifo_data[48]`, through a hold delay cell of 0.74 ns on the register's output; the record check held it against release-2's rows (power 75.53 mW against 77.55 mW, and setup) |
+| `kampar_edt`, repair rounds of `825600d` on the same routed top | `signoff run --only slack` | FAIL: setup -0.010 ns, 2 endpoints, `u_tile_buffer.packer_returned[6]` to `u_output_packer.fifo_data[48]`; hold +0.037 ns |
 
 Partition figures, release 1.1 against the release 1.2 build:
 
@@ -66,8 +67,9 @@ Partition figures, release 1.1 against the release 1.2 build:
 | Widest port register from the mean | not recorded | 0.454 ns | 0.5 ns |
 
 Top figures of the release 1.2 build (functional mode, `signoff run` of
-release-3): setup -0.103 ns slow, hold +0.079 ns fast. Release 1.1's top had
-setup +0.075 ns and hold +0.083 ns. The own reports, the scan shift
+release-3): setup -0.103 ns slow, hold +0.079 ns fast; with the two-pass hold
+repair of `825600d` run again on that routed top, setup -0.010 ns. Release
+1.1's top had setup +0.075 ns and hold +0.083 ns. The own reports, the scan shift
 simulation, the latency test on the routed netlists and the hand-off views
 were not rerun on the release 1.2 build (release-3 record).
 
@@ -105,7 +107,7 @@ from a clean checkout; flat timing across the levels; scan shift through
 every chain of both routed databases; the hand-off views of release 1.1; the
 partition of release 1.2 at its margin goals.
 
-Open: the top of release 1.2 misses setup by 0.103 ns, so release 1.2 has no
+Open: the top of release 1.2 misses setup by 0.010 ns, so release 1.2 has no
 `make release` run and no tag; the top's record rows in `runs/signoff.csv`
 are still release-2's. The weaknesses below are not mended.
 
@@ -170,14 +172,17 @@ survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- The top of the release 1.2 build misses setup by 0.103 ns in functional
+- The top of the release 1.2 build missed setup by 0.103 ns in functional
   mode at the slow corner, on four endpoints from the tile buffer's
   `row_returned[6]` to the output packer's `fifo_data`. The hold repair of
-  the top's second repair round put an `sg13g2_dlygate4sd3_1` (0.74 ns) on
-  the register's output, which these paths share with the hold-critical one;
-  it is absent after the first round. That repair runs with the scan
-  controls free, where shift paths already fail setup at the functional
-  period, so it does not hold back for functional setup (release-3).
+  the top's second repair round had put an `sg13g2_dlygate4sd3_1` (0.74 ns)
+  on the register's output, which these paths share with the hold-critical
+  one. That repair ran with the scan controls free, where shift paths
+  already fail setup at the functional period, so it did not hold back for
+  functional setup (release-3). `825600d` repairs functional hold first with
+  the controls held; on the same routed top the rounds then end at
+  -0.010 ns (`packer_returned[6]` to `fifo_data[48]`, 2 endpoints). A whole
+  build with `825600d` has not run.
 - The partition's clock-tree and global-route repairs leave rebuffers in
   chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
   path). The placement stage removes them; the later stages do not.
