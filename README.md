@@ -67,7 +67,8 @@ Partition figures, release 1.1 against the release 1.2 build:
 | Widest port register from the mean | not recorded | 0.454 ns | 0.5 ns |
 
 Top figures of the release 1.2 build (functional mode, `signoff run` of
-release-3): setup -0.103 ns slow, hold +0.079 ns fast; with the two-pass hold
+release-3): setup -0.103 ns slow, hold +0.037 ns at worst over the modes and
+corners; with the two-pass hold
 repair of `825600d` run again on that routed top, setup -0.010 ns. Release
 1.1's top had setup +0.075 ns and hold +0.083 ns. The own reports, the scan shift
 simulation, the latency test on the routed netlists and the hand-off views
