@@ -65,15 +65,15 @@ the tree's timing repair. On each leaf a group's registers move behind a
 buffer of their own placed amid them. The added latency is the buffer's delay
 and its net, read on the routed database of attempt 2 (slow corner):
 
-============== ================================================== ======== ====== =============== ========
-Group          Registers                                          Count    Leaves Buffer          Latency
-============== ================================================== ======== ====== =============== ========
+============== ================================================== ======== ====== ================ ========
+Group          Registers                                          Count    Leaves Buffer           Latency
+============== ================================================== ======== ====== ================ ========
 stack_entries  ``u_build.pair_height``, ``pair_product``,         255      55     ``sg13g2_buf_1`` 0.197 ns
                ``slot_height``, ``slot_dy``, ``slot_orient``,
                ``spare``
 pixel_payload  ``pixel_dy``, ``pixel_orient``                     13       4      ``sg13g2_buf_1`` 0.155 ns
 pop_operands   ``pixel_height``, ``u_build.pair_span``            36       15     ``sg13g2_buf_4`` 0.143 ns
-============== ================================================== ======== ====== =============== ========
+============== ================================================== ======== ====== ================ ========
 
 After routing the first repair round buffered three weak drivers on the
 stack macro's read data (``place7299``, ``place7298``, ``_22333_``, 0.57 to

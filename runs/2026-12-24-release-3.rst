@@ -1,5 +1,5 @@
 2026-12-24-release-3: release 1.2 build, the new record and the top's miss
-=========================================================================
+==========================================================================
 
 Inputs: commit ``d708737``, cloned afresh, with an empty build folder, on 15
 cores. Command::
