@@ -91,77 +91,7 @@ proc eco_figures {} {
   return $figures
 }
 
-# worst hold slack in ns through a pin, over the corners, with the scan
-# controls held and free
-proc eco_hold_through {pin} {
-  set worst 1.0
-  foreach held {1 0} {
-    if {$held} {
-      set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-    foreach corner {slow typ fast} {
-      foreach path_end [find_timing_paths -path_delay min -through $pin -scenes $corner] {
-        set worst [expr {min($worst, 1e9 * [$path_end slack])}]
-      }
-    }
-    if {$held} {
-      unset_case_analysis [get_ports {test_mode scan_en}]
-    }
-  }
-  return $worst
-}
-
-# A delay cell on a path under the setup margin comes out where the hold
-# paths through its driver keep the hold margin without it; otherwise it goes
-# back at its place. On release-3's routed top the second round's hold repair,
-# with the scan controls free, put hold14120 (0.72 ns slow) after
-# u_tile_buffer.packer_returned[6]; the output packer then missed setup by
-# 0.010 ns, with +0.40 ns of hold at the fast corner through the cell.
-proc eco_spare_delay_cells {setup_target} {
-  set candidates {}
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max $setup_target] {
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match sg13g2_dlygate* [get_property $cell ref_name]] && [get_full_name $cell] ni $candidates} {
-        lappend candidates [get_full_name $cell]
-      }
-    }
-  }
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  return $candidates
-}
-
-proc eco_remove_spare_delay {candidates hold_target} {
-  set removed 0
-  foreach name $candidates {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    lassign [$inst getLocation] x y
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
-    set load_names [lmap load $loads {get_full_name $load}]
-    remove_buffers $name
-    set after [eco_hold_through $driver]
-    if {$after >= $hold_target} {
-      puts [format "eco: delay cell %s taken out, hold through %s %.3f ns" $name [get_full_name $driver] $after]
-      incr removed
-    } else {
-      insert_buffer -buffer_cell $master -load_pins [lmap load $load_names {get_pins $load}] -buffer_name $name \
-        -net_name ${name}_net -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-      puts [format "eco: delay cell %s kept, hold through %s %.3f ns without it" $name [get_full_name $driver] $after]
-    }
-  }
-  return $removed
-}
-
 set before [eco_figures]
-# delay cells on paths under the setup margin, on the extracted parasitics
-set spare_delay [eco_spare_delay_cells 0.1]
 dict for {name value} $before {
   puts "eco: before, $name $value"
 }
@@ -401,6 +331,74 @@ proc eco_repair_drivers {buffering} {
   return $changes
 }
 
+# worst hold slack in ns through a pin, over the corners, with the scan
+# controls held and free
+proc eco_hold_through {pin} {
+  set worst 1.0
+  foreach held {1 0} {
+    if {$held} {
+      set_case_analysis 0 [get_ports {test_mode scan_en}]
+    }
+    foreach corner {slow typ fast} {
+      foreach path_end [find_timing_paths -path_delay min -through $pin -scenes $corner] {
+        set worst [expr {min($worst, 1e9 * [$path_end slack])}]
+      }
+    }
+    if {$held} {
+      unset_case_analysis [get_ports {test_mode scan_en}]
+    }
+  }
+  return $worst
+}
+
+# A delay cell on a path under the setup margin comes out where the hold
+# paths through its driver keep the hold margin without it; otherwise it goes
+# back at its place. On release-3's routed top the second round's hold repair,
+# with the scan controls free, put hold14120 (0.72 ns slow) after
+# u_tile_buffer.packer_returned[6]; the output packer then missed setup by
+# 0.010 ns, with +0.40 ns of hold at the fast corner through the cell.
+proc eco_spare_delay_cells {setup_target} {
+  set candidates {}
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $setup_target] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property $cell ref_name]] && [get_full_name $cell] ni $candidates} {
+        lappend candidates [get_full_name $cell]
+      }
+    }
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return $candidates
+}
+
+proc eco_remove_spare_delay {candidates hold_target} {
+  set removed 0
+  foreach name $candidates {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    lassign [$inst getLocation] x y
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]
+    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
+    set load_names [lmap load $loads {get_full_name $load}]
+    remove_buffers $name
+    set after [eco_hold_through $driver]
+    if {$after >= $hold_target} {
+      puts [format "eco: delay cell %s taken out, hold through %s %.3f ns" $name [get_full_name $driver] $after]
+      incr removed
+    } else {
+      insert_buffer -buffer_cell $master -load_pins [lmap load $load_names {get_pins $load}] -buffer_name $name \
+        -net_name ${name}_net -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+      puts [format "eco: delay cell %s kept, hold through %s %.3f ns without it" $name [get_full_name $driver] $after]
+    }
+  }
+  return $removed
+}
+
 # Slew and capacitance, then setup in functional mode, by sizing, in rounds.
 # The estimator finds no global route to the moved pins of a resized cell
 # (EST-0026) and leaves its nets with pin loads alone, so the extracted
@@ -483,8 +481,8 @@ repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 eco_repair_drivers 1
-# and those that the hold repair left there
-eco_remove_spare_delay [lsort -unique [concat $spare_delay [eco_spare_delay_cells 0.1]]] 0.08
+# delay cells on paths under the setup margin
+eco_remove_spare_delay [eco_spare_delay_cells 0.1] 0.08
 
 global_connect
 

@@ -76,7 +76,7 @@ top-route: top-cts
 	  -- $(top_openroad) flow/top/route.tcl
 
 # repair on parasitics extracted from the routed top, in a session of its own,
-# three times: each round takes what the last round's routing moved
+# twice: the second round takes what the first round's routing moved
 eco_inputs = $(ENGINE_LIB_SLOW) $(ENGINE_LIB_TYP) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
   flow/top/eco.tcl flow/top/report.tcl flow/top/constraints.tcl flow/top/repair.tcl
 
@@ -97,14 +97,6 @@ top-eco: top-route
 	@flow/common/stage.sh top-eco-2 $(top_logs)/5_4_eco.log --out $(TOP_DIR)/5_4_eco.odb \
 	  $(TOP_DIR)/5_3_eco.odb $(addprefix $(TOP_DIR)/5_3_eco_,slow.spef typ.spef fast.spef) $(eco_inputs) \
 	  -- env ENGINE_LIB_TYP=$(ENGINE_LIB_TYP) ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(top_openroad) flow/top/eco.tcl
-	@flow/common/stage.sh top-extract-3 $(top_logs)/5_5_extract.log \
-	  $(addprefix --out $(TOP_DIR)/5_4_eco_,slow.spef typ.spef fast.spef) \
-	  $(TOP_DIR)/5_4_eco.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
-	  flow/top/extract.tcl flow/top/constraints.tcl \
-	  -- env EXTRACT_STAGE=5_4_eco $(top_openroad) flow/top/extract.tcl
-	@flow/common/stage.sh top-eco-3 $(top_logs)/5_5_eco.log --out $(TOP_DIR)/5_5_eco.odb \
-	  $(TOP_DIR)/5_4_eco.odb $(addprefix $(TOP_DIR)/5_4_eco_,slow.spef typ.spef fast.spef) $(eco_inputs) \
-	  -- env ENGINE_LIB_TYP=$(ENGINE_LIB_TYP) ECO_INPUT=5_4_eco ECO_OUTPUT=5_5_eco $(top_openroad) flow/top/eco.tcl
 
 top_gds_lefs = $(abspath build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
   build/kit/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(ENGINE_LEF))
@@ -114,7 +106,7 @@ top-finish: top-eco
 	@flow/common/stage.sh top-final $(top_logs)/6_final.log --out $(TOP_DIR)/6_final.odb --out $(TOP_DIR)/6_final.v \
 	  --out $(TOP_DIR)/6_final.def --out $(TOP_DIR)/6_final.spef \
 	  --out $(TOP_DIR)/6_final_slow.spef --out $(TOP_DIR)/6_final_fast.spef \
-	  $(TOP_DIR)/5_5_eco.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
+	  $(TOP_DIR)/5_4_eco.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
 	  flow/top/finish.tcl flow/top/report.tcl flow/top/constraints.tcl \
 	  -- $(top_openroad) flow/top/finish.tcl
 	@flow/common/stage.sh top-gds $(top_logs)/6_gds.log --out $(TOP_DIR)/6_final.gds \
