@@ -70,4 +70,7 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-24-release-3           both           GDS; partition  -0.103     -0.348    +0.050 0          0     see record   ``d708737``, make signoff from
                                               SIGNOFF PASS,                                                             a clean checkout; top with the
                                               top FAIL                                                                  repair of ``58ff3f7``
+2026-12-24-top-15              both           GDS; partition  -0.010     -0.017    +0.079 0          0     see record   ``8e7b74b`` to ``e152886``,
+                                              SIGNOFF PASS                                                              new machine; delay cells after
+                                                                                                                        the top's hold repair
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -110,7 +110,11 @@ partition of release 1.2 at its margin goals.
 
 Open: the top of release 1.2 misses setup by 0.010 ns, so release 1.2 has no
 `make release` run and no tag; the top's record rows in `runs/signoff.csv`
-are still release-2's. The weaknesses below are not mended.
+are still release-2's. Run 2026-12-24-top-15 rebuilt both levels on a new
+machine: the partition repeated release-3's figures exactly and passed its
+whole `signoff run` (30 checks, record included). With the flow of `bb70361`
+the top ends at -0.010 ns (TNS -0.017 ns) and hold +0.079 ns in its own final
+report; its sign-off was not run on that build. The weaknesses below are not mended.
 
 The hand-off views (`build/handoff` of release-2, not committed): GDS,
 LEF, Liberty per corner, scan-inserted netlists, SPEF per corner and SDC per
@@ -182,8 +186,14 @@ Known weaknesses, found in the runs and not yet mended:
   already fail setup at the functional period, so it did not hold back for
   functional setup (release-3). `825600d` repairs functional hold first with
   the controls held; on the same routed top the rounds then end at
-  -0.010 ns (`packer_returned[6]` to `fifo_data[48]`, 2 endpoints). A whole
-  build with `825600d` has not run.
+  -0.010 ns (`packer_returned[6]` to `fifo_data[48]`, 2 endpoints). The
+  whole build of top-15 gives the same figure. That path now carries
+  `hold14120` (0.72 ns), which the second round's hold repair adds with the
+  scan controls free, although hold through it has +0.40 ns to spare.
+  `bb70361` takes such cells out after the hold repair when hold allows, but
+  in the repair's session the path reads above the 0.1 ns margin, so the step
+  finds nothing; a third round that picked cells on extracted parasitics
+  stopped with GRT-0703 and was reverted (top-15).
 - The partition's clock-tree and global-route repairs leave rebuffers in
   chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
   path). The placement stage removes them; the later stages do not.
