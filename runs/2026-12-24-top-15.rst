@@ -31,7 +31,7 @@ report, functional mode, slow corner:
 Top repair                                     Setup (ns)   TNS (ns)   Hold (ns)
 ============================================== ============ ========== ==========
 ``825600d`` (two repair rounds)                -0.010       -0.017     +0.079
-plus sizing after the hold repair, uncommitted-0.010       -0.017     +0.079
+plus sizing after hold repair, uncommitted     -0.010       -0.017     +0.079
 ``bb70361``, delay cells out after the repair  -0.010       -0.017     +0.079
 ``e152886``, three rounds, cells picked on     stopped      n/a        n/a
 extracted parasitics too
