@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 source flow/top/report.tcl
 source flow/top/constraints.tcl
 source flow/top/repair.tcl
+source flow/top/eco_lib.tcl
 set_thread_count 4
 
 set top_dir $::env(TOP_DIR)
@@ -32,13 +33,6 @@ if {![grt::have_routes]} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# parasitics extracted from the routed wires
-proc eco_read_spef {base} {
-  foreach corner {slow typ fast} {
-    read_spef -corner $corner ${base}_$corner.spef
-  }
-}
-
 remove_fillers
 eco_read_spef $top_dir/$eco_input
 
@@ -47,75 +41,9 @@ proc eco_pin {iterm} {
   return [sta::find_pin "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
 
-# The kit's fanout limit of 8 is counted without antenna diodes, which carry
-# no logic. report_check_types counts them as loads.
-proc eco_fanout_drivers {} {
-  set drivers {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver ne "" && ![[[$driver getInst] getMaster] isBlock] && [llength $loads] > 8} {
-      lappend drivers $driver $loads
-    }
-  }
-  return $drivers
-}
-
-# figures in functional mode, as sign-off times them
-proc eco_figures {} {
-  set figures [dict create]
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  set slow [sta::find_scene slow]
-  dict set figures "setup WNS, slow (ns)" [format %.3f [expr {1e9 * [sta::worst_slack_scene $slow max]}]]
-  dict set figures "setup TNS, slow (ns)" [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $slow max]}]]
-  foreach corner {slow typ fast} {
-    set scene [sta::find_scene $corner]
-    dict set figures "hold WNS, $corner (ns)" [format %.3f [expr {1e9 * [sta::worst_slack_scene $scene min]}]]
-    dict set figures "hold TNS, $corner (ns)" [format %.3f [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
-  }
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  dict set figures "slew violations (pins)" [sta::max_slew_violation_count]
-  dict set figures "capacitance violations (pins)" [sta::max_capacitance_violation_count]
-  dict set figures "fanout over 8 (drivers)" [expr {[llength [eco_fanout_drivers]] / 2}]
-  dict set figures "antenna violations (nets)" [check_antennas]
-  return $figures
-}
-
 set before [eco_figures]
 dict for {name value} $before {
   puts "eco: before, $name $value"
-}
-
-# cells with their masters and places, nets with their pins
-proc eco_cells {} {
-  set cells [dict create]
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  }
-  return $cells
-}
-
-proc eco_nets {} {
-  set nets [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
-    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
-    dict set nets [$net getName] [lsort $pins]
-  }
-  return $nets
 }
 
 set cells_before [eco_cells]
@@ -331,74 +259,6 @@ proc eco_repair_drivers {buffering} {
   return $changes
 }
 
-# worst hold slack in ns through a pin, over the corners, with the scan
-# controls held and free
-proc eco_hold_through {pin} {
-  set worst 1.0
-  foreach held {1 0} {
-    if {$held} {
-      set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-    foreach corner {slow typ fast} {
-      foreach path_end [find_timing_paths -path_delay min -through $pin -scenes $corner] {
-        set worst [expr {min($worst, 1e9 * [$path_end slack])}]
-      }
-    }
-    if {$held} {
-      unset_case_analysis [get_ports {test_mode scan_en}]
-    }
-  }
-  return $worst
-}
-
-# A delay cell on a path under the setup margin comes out where the hold
-# paths through its driver keep the hold margin without it; otherwise it goes
-# back at its place. On release-3's routed top the second round's hold repair,
-# with the scan controls free, put hold14120 (0.72 ns slow) after
-# u_tile_buffer.packer_returned[6]; the output packer then missed setup by
-# 0.010 ns, with +0.40 ns of hold at the fast corner through the cell.
-proc eco_spare_delay_cells {setup_target} {
-  set candidates {}
-  set_case_analysis 0 [get_ports {test_mode scan_en}]
-  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-                      -slack_max $setup_target] {
-    foreach pin [[$path_end path] pins] {
-      set cell [get_cells -of_objects $pin]
-      if {[string match sg13g2_dlygate* [get_property $cell ref_name]] && [get_full_name $cell] ni $candidates} {
-        lappend candidates [get_full_name $cell]
-      }
-    }
-  }
-  unset_case_analysis [get_ports {test_mode scan_en}]
-  return $candidates
-}
-
-proc eco_remove_spare_delay {candidates hold_target} {
-  set removed 0
-  foreach name $candidates {
-    set inst [$::block findInst $name]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    lassign [$inst getLocation] x y
-    set driver [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/A]] -filter "direction == output"] 0]
-    set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"]
-    set load_names [lmap load $loads {get_full_name $load}]
-    remove_buffers $name
-    set after [eco_hold_through $driver]
-    if {$after >= $hold_target} {
-      puts [format "eco: delay cell %s taken out, hold through %s %.3f ns" $name [get_full_name $driver] $after]
-      incr removed
-    } else {
-      insert_buffer -buffer_cell $master -load_pins [lmap load $load_names {get_pins $load}] -buffer_name $name \
-        -net_name ${name}_net -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
-      puts [format "eco: delay cell %s kept, hold through %s %.3f ns without it" $name [get_full_name $driver] $after]
-    }
-  }
-  return $removed
-}
-
 # Slew and capacitance, then setup in functional mode, by sizing, in rounds.
 # The estimator finds no global route to the moved pins of a resized cell
 # (EST-0026) and leaves its nets with pin loads alone, so the extracted
@@ -481,8 +341,6 @@ repair_timing -hold -hold_margin 0.08
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 eco_repair_drivers 1
-# delay cells on paths under the setup margin
-eco_remove_spare_delay [eco_spare_delay_cells 0.1] 0.08
 
 global_connect
 
@@ -491,46 +349,6 @@ eco_lock_unchanged
 detailed_placement -max_displacement {1000 600}
 foreach name $movable {
   [$block findInst $name] setPlacementStatus PLACED
-}
-
-# Every net whose pins changed or whose cells moved is routed again. The
-# resizer has already taken the wires off most of them, and the rest lose
-# theirs here.
-proc eco_unwire_changed {cells_before nets_before} {
-  set cells_after [eco_cells]
-  set nets_after [eco_nets]
-  set added 0
-  set changed_cells [dict create]
-  dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name]} {
-      incr added
-      dict set changed_cells $name 1
-    } elseif {[dict get $cells_before $name] ne $state} {
-      dict set changed_cells $name 1
-    }
-  }
-  set rerouted 0
-  set unwired 0
-  dict for {name pins} $nets_after {
-    set changed [expr {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $pins}]
-    foreach pin $pins {
-      if {[llength $pin] == 2 && [dict exists $changed_cells [lindex $pin 0]]} {
-        set changed 1
-      }
-    }
-    if {!$changed} {
-      continue
-    }
-    incr rerouted
-    set net [$::block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr unwired
-    }
-  }
-  set moved [expr {[dict size $changed_cells] - $added}]
-  puts "eco: $added cells added, $moved resized or moved, $rerouted nets to route again, $unwired of them unwired here"
-  return [list $added $moved $rerouted]
 }
 
 lassign [eco_unwire_changed $cells_before $nets_before] added moved rerouted

@@ -6,7 +6,7 @@ set_thread_count 4
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
-read_db $top_dir/5_4_eco.odb
+read_db $top_dir/5_5_trim.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
 top_timing constraints/kampar_edt.func.sdc
