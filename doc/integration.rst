@@ -12,25 +12,18 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-Release 1.1 (2026-12-23-release-2, commit ``31884e8``, tag ``v1.1``) is the
-signed-off release, and its hand-off views are the last that were written.
-Release 1.2 is not signed off. Its build, one run of ``make signoff`` from a
-clean checkout of commit ``d708737`` (2026-12-24-release-3), gave the
-partition SIGNOFF PASS with its margin goals in a ``signoff run --record`` of
-its own, and the top, with the repair of ``58ff3f7``, SIGNOFF FAIL on setup
-alone (-0.103 ns, Open items). The run's own sign-off stopped at once, since
-sign-off refuses to write the record in a release run, and the project's
-reports that read the sign-off runs (flat timing, clock skew, IR drop) failed
-without them. The run was stopped during the read latency test on the routed
-netlists, before the scan shift simulation and ``make handoff``.
+Release 1.2 (2026-12-24-release-4, commit ``86e6e6f``, tag ``v1.2``) is the
+signed-off release: one ``make release`` from a clean checkout with an empty
+build folder gave SIGNOFF PASS at the release bars at both levels, the
+partition with its margin goals, passed the project's reports and wrote the
+hand-off views. Release 1.1 (2026-12-23-release-2, commit ``31884e8``, tag
+``v1.1``) stays buildable from its tag.
 
-Figures come from 2026-12-24-release-3 where it produced them: the flows' own
-reports of both levels, the channel and utilization reports, and the read
-latency test on the RTL. Other figures name their run. Unless another run is
-named, those come from the ``make signoff`` run 2026-12-23-signoff-1 (commit
-``7bfeaea``) or its databases, which hold the partition of release 1.1.
-Figures that rest on the partition's timing model or power figure rather than
-its layout are marked as estimates.
+Figures come from 2026-12-24-release-4 unless another run is named: the
+sign-off runs of both levels, the flows' own reports and the project's reports
+(flat timing, clock arrival, utilization, IR drop, channels, read latency,
+window time and scan shift). Figures that rest on the partition's timing model
+or power figure rather than its layout are marked as estimates.
 
 Pins and edges
 --------------
@@ -107,7 +100,7 @@ as it stood in 2026-12-23-signoff-1.
      - both ends of every TopMetal2 strap (Power below)
 
 The gaps between engines 0 and 1 and between engines 2 and 3 are 21.60 um wide
-(channel report of 2026-12-24-release-3). The script places each group as one
+(channel report of 2026-12-24-release-4). The script places each group as one
 block inside its region, in the order in which it lists the group's pins. The
 ports in the gap between engines 0 and 1 are left free within it. The pin
 placer puts pins on the west and east edges on Metal3 and chooses Metal2 or
@@ -124,12 +117,13 @@ not fixed and can be moved at the chip's request. Each engine's scan pins are
 placed on the die edge nearest the east end of its port edge, where the
 partition has its own scan pins. A move
 takes a new floorplan and route of the top, and the scan outputs have the
-block's least output margin. In 2026-12-24-release-3 ``scan_out[8]``, driven
+block's least output margin. In the build of 2026-12-24-release-3 ``scan_out[8]``, driven
 by engine 2's chain 0, missed output setup by 0.19 ns in functional mode at
 the slow corner, because the partition's port buffer is sized for its 10 fF
 budget and drove 0.13 pF of top wire. The top's repair rounds buffer such a
-partition output at its pin (``58ff3f7``), after which the scan outputs met
-setup in that run's sign-off of the top.
+partition output at its pin (``58ff3f7``). In the sign-off of
+2026-12-24-release-4 the worst output setup was +0.380 ns, from engine 3's
+``scan_out[0]`` to ``scan_out[12]`` at the slow corner.
 
 Nets across the macro rows
 --------------------------
@@ -146,7 +140,7 @@ an RTL signal, when the kinds do not add up to the total, or when the plan's
 rows do not add up to its count. It also writes every crossing net with its
 kind to ``build/report/channels_nets.txt``.
 
-In the routed top of 2026-12-24-release-3 467 functional nets cross, 326 in
+In the routed top of 2026-12-24-release-4 467 functional nets cross, 326 in
 the spine and 141 in the end lanes, with 2 scan and 6 clock nets besides. The
 breakdown below is that run's channel report.
 
@@ -158,16 +152,16 @@ breakdown below is that run's channel report.
      - Nets
      - Largest groups (nets)
    * - plan signals
-     - 368
+     - 367
      - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (58),
        ``bist_data`` (39), ``bist_buffer_data`` (33), ``engine_bist_dout`` (32)
    * - reset and scan-enable trees
      - 20
      - ``scan_en`` (11), ``core_rst_n`` (6), ``test_mode`` (3)
    * - buffered segments of plan signals
-     - 47
+     - 48
      - ``bist_buffer_data`` (31), ``packer_read_addr`` (5),
-       ``bist_buffer_addr`` (3), ``row_pass`` (2), ``ingest_bank`` (1)
+       ``bist_buffer_addr`` (3), ``row_pass`` (2), ``bist_buffer_macro`` (2)
    * - others
      - 32
      - ``engine_bist_dout`` (17), ``u_tile_buffer.read_data`` (4),
@@ -178,7 +172,7 @@ breakdown below is that run's channel report.
 
 The column words carry both the southbound write bus and the northbound
 column-pass lanes, and ``row_merge`` is the south row word under the name that
-synthesis kept. The plan's signals cross on 368 nets. None of the 16 scan
+synthesis kept. The plan's signals cross on 367 nets. None of the 16 scan
 pins of engines 2 and 3 cross, because those pins are on the south edge, and
 ``scan_en``, ``test_mode`` and the core reset are counted with the trees. The
 last stage of the stack read-back mux is placed south of the line, so 32 nets
@@ -193,7 +187,7 @@ Against the plan's rows, the BIST port and the stack macros of engines 2 and 3
 cross on 81 nets against 112, and the scan, test mode and reset row on none
 against 19, since those nets are counted as trees. The write bus, the
 column-pass lanes and the sequencer cross on as many nets as planned, and the
-arbiter's two control rows on 42 against 33. The nets beyond the plan (467
+arbiter's two control rows on 41 against 33. The nets beyond the plan (467
 against 409) come mainly from buffering. The BIST port's request register
 drives the engines on both sides, and its buffer trees split before they reach
 the rows, so 31 of its 32 data bits and 3 of its address bits cross twice,
@@ -251,23 +245,21 @@ slow corner, and 4 from ``axi_clk`` to ``clk``, with +3.727 ns. No later run
 has reported them by group. The hold miss of that run lay on the first stage
 of the window-event crossing (``event_toggle`` to ``u_axi_regs.event_previous``,
 -0.239 ns at the fast corner). Hold repair has since put two delay cells on
-that path. In the top's own timing of 2026-12-24-release-3 it holds by
+that path. In the top's own timing of 2026-12-24-release-3 it held by
 0.12 ns at the fast corner with the 0.30 ns hold uncertainty between the
 clocks, so it holds while ``axi_clk`` reaches its pin up to about 0.37 ns
-after ``clk``. That timing meets hold on every path at every corner, with a
-worst of +0.079 ns in functional mode at the fast corner. The top's sign-off
-on that build, which also times shift mode, read +0.037 ns at worst.
+after ``clk``; it has not been read by group since. The top's sign-off in
+2026-12-24-release-4 meets hold on every path at every corner and in both
+modes, with a worst of +0.037 ns at the fast corner (``dist_last`` to its
+port).
 
 In chip-level timing ``axi_clk`` must be generated from the same source as
 ``clk`` through the divider, so that the two clock pins of the block's model
 are related. The insertion delay from the ``clk`` pin to the flip-flops of both
 levels is 2.0 to 4.7 ns at the slow corner and 0.8 to 2.0 ns at the fast
-corner, and from the ``axi_clk`` pin 2.97 to 2.98 ns and 1.25 to 1.26 ns, with
-the 5% late derate (flat timing at ``7a7ac64`` on the databases of
-2026-12-23-signoff-1, with the partition of release 1.1). The flat timing of
-2026-12-24-release-3 failed, so these figures have not been read on
-release 1.2. The Kampar-EDT plan gives them by group in "Measured clock
-arrival".
+corner, and from the ``axi_clk`` pin 2.96 to 2.98 ns and 1.24 to 1.26 ns, with
+the 5% late derate (flat timing of 2026-12-24-release-4). The Kampar-EDT plan
+gives them by group in "Measured clock arrival".
 
 Resets
 ------
@@ -314,13 +306,14 @@ resets come straight from the pins. The shift constraints time them as ports,
 ``rst_n`` against ``clk`` and ``axi_rst_n`` against ``axi_clk``, driven by the
 tester in step with the clock. The top's repair after routing takes that
 shift-mode hold check too (2026-12-23-top-14). The reset pins met it with at
-least 0.08 ns at every corner in the sign-off of 2026-12-23-release-2, the
-last that timed shift mode. The top's testbench applies each reset alone at
+least 0.08 ns at every corner in the sign-off of 2026-12-23-release-2; the
+sign-off of 2026-12-24-release-4 met hold in shift mode at every corner
+(+0.037 ns at worst, fast corner). The top's testbench applies each reset alone at
 its minimum length in mid-window (``reset_core``, ``reset_axi``) and both
 together (``reset_both``). These runs passed in 2026-12-23-signoff-1 on the
 RTL and on the synthesized and routed netlists, and on the RTL of commit
-``3d86f45``, which release 1.2 ships, in 2026-12-24-rtl-3. The runs on the
-netlists of 2026-12-24-release-3 belong to its sign-off, which did not run.
+``3d86f45``, which release 1.2 ships, in 2026-12-24-rtl-3, and on the routed
+netlists in the gate-level runs of the sign-off of 2026-12-24-release-4.
 
 Port timing
 -----------
@@ -376,22 +369,17 @@ detector is adjacent, the distance stream 3.8 ns, and AXI4-Lite 8.5 ns of its
 half the core period, and every port a quarter of the shift period.
 
 Sign-off allows each port register 0.5 ns from the mean clock arrival in
-functional mode. It measures the mean and the port registers' spread, so neither has been
-measured on the top of release 1.2, whose sign-off did not run. In
-2026-12-23-signoff-1 the mean was 2.702 ns for ``clk`` and 2.832 ns for
-``axi_clk`` at the slow corner, and 1.126 and 1.193 ns at the fast corner.
-The widest ``clk`` port register was ``u_output_packer.credits[1]`` at
-0.493 ns before the mean (slow corner), 7 ps inside the bound, and the
-``axi_clk`` port registers lay within 0.007 ns. The worst setup path of that
-top started at a port (``edge_valid`` to ``u_ingest.beat_count[10]``,
-+0.075 ns at the slow corner), so the edge stream's 3.4 ns budget outside the
-block must be kept, and its worst output hold was +0.153 ns
-(``s_axi_arready``, fast corner).
-
-In the sign-off of the top of 2026-12-24-release-3, with the repair of
-``58ff3f7``, the worst setup path runs inside the top from
-``u_tile_buffer.row_returned[6]`` to ``u_output_packer.fifo_data[48]`` and
-misses by 0.103 ns (Open items).
+functional mode. In 2026-12-24-release-4 the mean was 2.752 ns for ``clk``
+and 2.828 ns for ``axi_clk`` at the slow corner, and 1.156 and 1.193 ns at
+the fast corner. The widest ``clk`` port register was
+``u_output_packer.read_index[0]`` at 0.488 ns before the mean (slow corner),
+12 ps inside the bound, and the ``axi_clk`` port registers lay within
+0.008 ns. The worst setup path of that top starts at a port (``dist_ready``
+to ``u_output_packer.credits[2]``, +0.021 ns at the slow corner), so the
+distance stream's 3.8 ns budget outside the block must be kept, and its worst
+output hold was +0.037 ns (``dist_last``, fast corner). Release 1.1's worst
+setup path also started at a port (``edge_valid``, +0.075 ns,
+2026-12-23-release-2).
 
 The constraints compute the mean when they are read. Read with both levels'
 netlists flat, they also count the partitions' registers, which are clocked
@@ -421,12 +409,11 @@ Chains    Level          Clock       Flip-flops          Pins
 19        top            ``axi_clk`` 104                 north-east strip
 ========= ============== =========== =================== ===================================
 
-The lengths are those stitched in 2026-12-24-release-3 (the flows' own scan
+The lengths are those stitched in 2026-12-24-release-4 (the flows' own scan
 reports), the same as in release 1.1. ``make report`` shifts every chain of
 both routed databases in simulation (``tests/scan``) in every ``make
 signoff``, and a copy with one chain link cut fails (2026-12-23-probe-1). It
-last did so on the databases of 2026-12-23-release-2. 2026-12-24-release-3
-was stopped before that simulation.
+passed on the databases of 2026-12-24-release-4.
 The top's netlist there holds the partitions as empty cells, so chains 16 to
 19 are simulated alone and the partitions' chains in the partition's
 netlist.
@@ -512,27 +499,23 @@ pins lies outside this block's budget.
 
 The specification allows a static drop of 3% per rail, summed over the
 levels, since the partition's drop adds to the top's. Each level has 1.5%.
-The drop is analysed by each level's sign-off, and the IR drop report of
-2026-12-24-release-3 failed because neither sign-off ran. The figures below
-are those of release 1.1's layouts.
+The drop is analysed by each level's sign-off and summed by ``make report``.
 
 ========================== ======== ================= ================= =================================
 Level                      Limit    ``VDD``           ``VSS``           Run
 ========================== ======== ================= ================= =================================
-``kampar_engine``          1.5%     0.071% (0.855 mV) 0.053% (0.633 mV) 2026-12-23-signoff-1, database of
-                                                                        engine-18
-``kampar_edt`` own grid    1.5%     0.217% (2.61 mV)  0.205% (2.46 mV)  2026-12-23-signoff-1, estimate
-both levels summed         3%       0.289% (3.465 mV) 0.258% (3.093 mV) ``make report`` in
-                                                                        2026-12-23-signoff-1, estimate
+``kampar_engine``          1.5%     0.068% (0.811 mV) 0.061% (0.736 mV) 2026-12-24-release-4
+``kampar_edt`` own grid    1.5%     0.211% (2.53 mV)  0.208% (2.50 mV)  2026-12-24-release-4, estimate
+both levels summed         3%       0.278% (3.341 mV) 0.270% (3.236 mV) ``make report`` in
+                                                                        2026-12-24-release-4, estimate
 ========================== ======== ================= ================= =================================
 
 The analysis is static at the typical corner with the power of the
-``workload`` run, 77.55 mW for the whole block in 2026-12-23-signoff-1. The
-top draws each partition's current at its supply pins from the 13.66 mW of
-the partition's own run (2026-12-23-engine-18), so the top's figure and the
-sum are estimates. The sum adds the worst drop of each level wherever it lies.
-The top's drop at the partitions' supply pins is 2.19 to 2.22 mV on ``VDD``
-and 2.07 to 2.09 mV on ``VSS`` (2026-12-23-signoff-1).
+``workload`` run, 75.53 mW for the whole block. The top draws each
+partition's current at its supply pins from the 13.18 mW of the partition's
+own run, so the top's figure and the sum are estimates. The sum adds the
+worst drop of each level wherever it lies. The top's drop at the partitions'
+supply pins is 2.14 to 2.18 mV on ``VDD`` and 2.12 to 2.19 mV on ``VSS`` (2026-12-24-release-4).
 
 Views and timing models
 -----------------------
@@ -558,9 +541,11 @@ File                                          Contents
 ============================================= =====================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The last set was written by ``make handoff`` in
-2026-12-23-release-2, for release 1.1. 2026-12-24-release-3 was stopped before
-``make handoff``, so release 1.2 has no view set and no ``MANIFEST.sha256``.
+``fast_1p32V_m40C``. The set of release 1.2 was written by ``make handoff``
+in 2026-12-24-release-4. Its ``MANIFEST.sha256`` gives ``kampar_edt.gds``
+as ``07c81fb1...`` and ``kampar_engine.gds`` as ``dfeb3318...``; every file
+of the set repeats byte for byte from a rebuild on the same machine
+(2026-12-24-release-4).
 
 Timing models
 ~~~~~~~~~~~~~
@@ -581,38 +566,33 @@ matching corner of the chip. A model holds only the paths at the block's
 boundary, so chip timing that reads ``kampar_edt_*.lib`` does not see the
 block's internal paths. Those are covered by the sign-off of each level. The
 top's times its netlist and parasitics with ``kampar_engine_*.lib`` for the
-partitions, and the partition's times its own layout. On the build of
-2026-12-24-release-3 the partition's sign-off gave setup +0.207 ns slow and
-hold +0.050 ns fast, and the top's, with the repair of ``58ff3f7``, setup
--0.103 ns slow (functional mode) and hold +0.037 ns at worst over its modes
-and corners. In 2026-12-23-top-5, the last run that
+partitions, and the partition's times its own layout. In
+2026-12-24-release-4 the partition's sign-off gave setup +0.207 ns slow and
+hold +0.050 ns fast, and the top's setup +0.021 ns slow (functional mode) and
+hold +0.037 ns at worst over its modes and corners. In 2026-12-23-top-5, the last run that
 compared them, the sessions that wrote the top's models reported the same
 worst slacks as that run's sign-off.
 
 ``make report`` times both netlists flat, with four copies of the partition's
 parasitics and the constraints as sign-off resolved them on the top (Port
-timing). In 2026-12-24-release-3 it stopped at both corners with ``no
-constraints as sign-off read them``, because no sign-off run had written
-them, so release 1.2 has no flat timing. At commit ``7a7ac64`` on the
-databases of 2026-12-23-signoff-1, which hold the partition of release 1.1,
-flat setup was +0.006 ns at the slow corner and flat hold +0.033 ns at the
-fast corner. Both worst paths lay inside the partitions and equalled the
-partition's own figures (2026-12-23-engine-18), where the top's own were
-+0.075 ns and +0.083 ns in functional mode. The paths across the partition
-pins, from the same report:
+timing). In 2026-12-24-release-4 flat setup was +0.021 ns at the slow corner
+and flat hold +0.037 ns at the fast corner. Both worst paths lie in the top
+(``dist_ready`` to ``u_output_packer.credits[2]``, and ``dist_last`` to its
+port) and equal the top's own figures; the partitions' own are +0.207 ns and
++0.050 ns. The paths across the partition pins, from the same report:
 
 ============= ====================== ===================== ====================== =====================
 Partition     Inputs, setup slow     Inputs, hold fast     Outputs, setup slow    Outputs, hold fast
 ============= ====================== ===================== ====================== =====================
-``u_engine0`` +1.702                 +0.094                +3.165                 +0.616
-``u_engine1`` +1.352                 +0.038                +1.334                 +0.734
-``u_engine2`` +0.275                 +0.044                +3.323                 +0.662
-``u_engine3`` +0.622                 +0.113                +2.515                 +0.657
+``u_engine0`` +1.407                 +0.057                +2.824                 +0.647
+``u_engine1`` +1.016                 +0.054                +1.448                 +0.694
+``u_engine2`` +0.842                 +0.039                +2.527                 +0.665
+``u_engine3`` +0.992                 +0.088                +1.900                 +0.655
 ============= ====================== ===================== ====================== =====================
 
-Slacks in ns. The worst input setup path of every engine ended in its read
-FIFO (``u_read_fifo.data_q``) and started at the tile buffer's
-``column_returned`` or ``bist_returned`` registers.
+Slacks in ns. The worst input path of every engine, setup and hold, ends in
+its read FIFO (``u_read_fifo.data_q``) and starts at the tile buffer's
+``bist_returned`` registers.
 
 Abstracts
 ~~~~~~~~~
@@ -621,7 +601,7 @@ Both abstracts are written by ``write_abstract_lef -bloat_occupied_layers``.
 In the top's abstract of 2026-12-23-top-5, the last that was read, the
 obstructions covered every layer from Metal1 to TopMetal2 above y = 10.71 um,
 so no chip net can pass over the block. The partition's abstract is
-1,376.16 x 687.96 um (the die of 2026-12-24-release-3, core 1,360.80 x
+1,376.16 x 687.96 um (the die of 2026-12-24-release-4, core 1,360.80 x
 672.84 um), with its 256 signal pins, ``clk`` among them, on Metal4 along its
 south edge, and its 18 ``VDD`` and 18 ``VSS`` pins on TopMetal1. The signal
 pins keep the places, measured from the west corner, that they had in the
@@ -658,29 +638,23 @@ merged layout, or protect each input of the block with a diode.
 Open items
 ----------
 
-These items stand against release 1.2 as built in 2026-12-24-release-3.
-``signoff/pending`` is empty. The partition is signed off in a run of its
-own; the top is not.
+These items stand against release 1.2 as built in 2026-12-24-release-4.
+``signoff/pending`` is empty, and both levels are signed off.
 
-* The top misses setup by 0.103 ns in functional mode at the slow corner, on
-  four endpoints from ``u_tile_buffer.row_returned[6]`` to
-  ``u_output_packer.fifo_data``. A hold delay cell of 0.74 ns
-  (``sg13g2_dlygate4sd3_1``) stands on that register's output, ahead of an
-  ``sg13g2_or4_2`` that the hold path and these setup paths share. The
-  second repair round's hold repair added it; that repair ran with the scan
-  controls free and did not hold back for functional setup. With the
-  two-pass hold repair of ``825600d`` the same routed top ends at
-  -0.010 ns (``packer_returned[6]`` to ``fifo_data[48]``, 2 endpoints). The
-  partition outputs that missed first (engine 2's ``scan_out[0]`` to the
-  top's ``scan_out[8]``, -0.19 ns) are buffered at their pins since
-  ``58ff3f7``.
-* The flat timing, clock skew and IR drop reports failed for want of the
-  sign-off runs. The read latency test on the routed netlists was stopped
-  before it finished, and the scan shift simulation and ``make handoff`` were
-  not reached.
+* The top's setup margin at sign-off is 21 ps, on the input path from
+  ``dist_ready`` to ``u_output_packer.credits[2]``; the distance stream's
+  3.8 ns budget outside the block must be kept. The flow's own timing reads
+  the same path at +0.132 ns, and the difference between the two timings has
+  not been traced.
+* The widest ``clk`` port register is 12 ps inside the 0.5 ns bound.
+* The top's second repair round still puts hold delay cells on functional
+  paths when it repairs hold with the scan controls free. The trim stage
+  after the rounds takes such a cell out where hold allows (``hold14120`` in
+  2026-12-24-top-16); the repair that adds it is unchanged.
 * Under a stricter reading of the kit's antenna deck, in which only a diode
-  protects a gate, three gate inputs of the top read cumulative ratios of
-  200.1 to 205.1 against 200: an or4 input on
+  protects a gate, three gate inputs of release 1.1's top read cumulative
+  ratios of 200.1 to 205.1 against 200: an or4 input on
   ``u_tile_buffer.packer_returned[3]``, ``A_DIN[14]`` of ``u_bank1_even``
   and ``bist_din[14]`` of ``u_engine1`` (2026-12-23-probe-1). The kit's deck
-  and the router's check pass them.
+  and the router's check pass them. The stricter reading has not been run on
+  release 1.2.

@@ -524,8 +524,8 @@ direction that the read return needs.
 Measured clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Clock arrival at the sinks of both levels, from flat timing at commit
-``7a7ac64`` on the databases of run 2026-12-23-signoff-1. Each figure is the
+Clock arrival at the sinks of both levels, from the flat timing of
+``make report`` in run 2026-12-24-release-4 (release 1.2). Each figure is the
 latest rising arrival at a pin, on extracted parasitics with propagated clocks
 and the 5% late derate. The flip-flops of a partition are counted with its
 instance, and the top's own with the top.
@@ -533,54 +533,53 @@ instance, and the top's own with the top.
 ============================ ============ ======================= ======== ======================= ========
 Group                        Clock pins   Slow, min / mean / max  Spread   Fast, min / mean / max  Spread
 ============================ ============ ======================= ======== ======================= ========
-``u_engine0`` flip-flops     2,343        3.200 / 3.685 / 4.032   0.832    1.361 / 1.558 / 1.707   0.346
-``u_engine1`` flip-flops     2,343        3.299 / 3.784 / 4.131   0.832    1.369 / 1.566 / 1.715   0.346
-``u_engine2`` flip-flops     2,343        3.881 / 4.366 / 4.713   0.832    1.677 / 1.874 / 2.023   0.346
-``u_engine3`` flip-flops     2,343        3.304 / 3.789 / 4.136   0.832    1.380 / 1.577 / 1.726   0.346
-top flip-flops, ``clk``      2,860        1.999 / 2.836 / 3.443   1.444    0.825 / 1.182 / 1.486   0.661
-buffer macros                8            2.001 / 2.492 / 2.981   0.980    0.826 / 1.043 / 1.287   0.462
-``u_engine0`` stack macros   4            3.417 / 3.421 / 3.425   0.008    1.467 / 1.469 / 1.470   0.003
-``u_engine1`` stack macros   4            3.516 / 3.520 / 3.524   0.008    1.475 / 1.477 / 1.478   0.003
-``u_engine2`` stack macros   4            4.098 / 4.102 / 4.106   0.008    1.783 / 1.785 / 1.786   0.003
-``u_engine3`` stack macros   4            3.521 / 3.525 / 3.529   0.008    1.486 / 1.488 / 1.489   0.003
-every ``clk`` flip-flop      12,232       1.999 / 3.656 / 4.713   2.714    0.825 / 1.536 / 2.023   1.198
-``axi_clk`` flip-flops       104          2.967 / 2.973 / 2.980   0.013    1.249 / 1.253 / 1.259   0.011
+``u_engine0`` flip-flops     2,343        3.286 / 3.762 / 4.084   0.798    1.355 / 1.555 / 1.695   0.340
+``u_engine1`` flip-flops     2,343        3.441 / 3.916 / 4.238   0.798    1.429 / 1.628 / 1.769   0.340
+``u_engine2`` flip-flops     2,343        3.878 / 4.354 / 4.676   0.798    1.657 / 1.857 / 1.997   0.340
+``u_engine3`` flip-flops     2,343        3.803 / 4.279 / 4.601   0.798    1.668 / 1.867 / 2.008   0.340
+top flip-flops, ``clk``      2,860        2.002 / 2.888 / 3.506   1.505    0.820 / 1.213 / 1.532   0.712
+buffer macros                8            2.140 / 2.374 / 2.711   0.571    0.876 / 0.989 / 1.186   0.310
+``u_engine0`` stack macros   4            3.544 / 3.544 / 3.545   0.001    1.486 / 1.486 / 1.486   0.000
+``u_engine1`` stack macros   4            3.699 / 3.699 / 3.699   0.001    1.559 / 1.560 / 1.560   0.000
+``u_engine2`` stack macros   4            4.136 / 4.136 / 4.136   0.001    1.788 / 1.788 / 1.788   0.000
+``u_engine3`` stack macros   4            4.061 / 4.062 / 4.062   0.001    1.798 / 1.798 / 1.798   0.000
+every ``clk`` flip-flop      12,232       2.002 / 3.800 / 4.676   2.674    0.820 / 1.607 / 2.008   1.188
+``axi_clk`` flip-flops       104          2.961 / 2.969 / 2.975   0.014    1.244 / 1.253 / 1.259   0.015
 ============================ ============ ======================= ======== ======================= ========
 
 Arrivals and spreads in ns from the clock pin of the block. A stack macro
 counts its two clock pins.
 
 Every partition has the same tree and the same spread, so the engines differ
-only in the top's tree up to their clock pins. Engine 2 is clocked about
-0.6 ns after the other three at the slow corner (0.3 ns at the fast corner).
+only in the top's tree up to their clock pins. Engines 2 and 3 are clocked
+about 0.5 ns after engine 0 at the slow corner (0.3 ns at the fast corner).
 The flip-flops and stack macros of every partition are clocked after the top's
-flip-flops and buffer macros on average (means of 3.421 to 4.366 ns against
-2.836 and 2.492 ns at the slow corner), which is the direction that the read
+flip-flops and buffer macros on average (means of 3.544 to 4.354 ns against
+2.888 and 2.374 ns at the slow corner), which is the direction that the read
 return needs.
 
-The top's sign-off in run 2026-12-23-signoff-1 reports its clocks at the top
+The top's sign-off in run 2026-12-24-release-4 reports its clocks at the top
 level, with each partition as its timing model:
 
 ========================================== ========= ========= ========= =========
 Figure                                     Slow      Typical   Fast      Limit
 ========================================== ========= ========= ========= =========
-mean arrival, ``clk`` (ns)                 2.702     1.691     1.126
-mean arrival, ``axi_clk`` (ns)             2.832     1.760     1.193
-port skew, ``clk``, functional (ns)        0.493     0.314     0.219     0.5
-port skew, ``axi_clk``, functional (ns)    0.007     0.007     0.006     0.508
-port skew, ``clk``, shift (ns)             0.798     0.507     0.340     1.2
-port skew, ``axi_clk``, shift (ns)         0.007     0.007     0.006     1.2
-clock slew (ps)                                      105.8               150
+mean arrival, ``clk`` (ns)                 2.752     1.729     1.156
+mean arrival, ``axi_clk`` (ns)             2.828     1.759     1.193
+port skew, ``clk``, functional (ns)        0.488     0.326     0.223     0.5
+port skew, ``axi_clk``, functional (ns)    0.008     0.008     0.008     0.508
+port skew, ``clk``, shift (ns)             0.846     0.547     0.375     1.2
+port skew, ``axi_clk``, shift (ns)         0.008     0.008     0.009     1.2
+clock slew (ps)                                      99.6                150
 ========================================== ========= ========= ========= =========
 
 Port skew is the largest distance of a port register's clock arrival from the
-mean arrival, which is also where the port budgets count from. The mean
-arrival of ``clk`` matches that of the top's flip-flops above without the 5%
-derate (2.836 / 1.05 = 2.701 ns). Sign-off's summary gives the clock latency
-as 2.832 ns, the mean arrival of ``axi_clk`` at the slow corner, and the port
-skew as 0.798 ns, the shift-mode figure of ``clk``. The top's own clock
-network draws 4.58 mW of the block's 77.55 mW in the same run (``workload``
-test, typical corner).
+mean arrival, which is also where the port budgets count from. The widest
+``clk`` port register is ``u_output_packer.read_index[0]`` in functional mode
+and ``u_bank_arbiter.gen_queue[1].u_write_queue.ready`` in shift mode, both
+clocked early. The top's own clock network draws 4.47 mW of the block's
+75.53 mW in the same run (``workload`` test, typical corner). In release 1.1
+(2026-12-23-release-2) the ``clk`` port skew was 0.493 ns at the slow corner.
 
 Signals between the clocks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -794,9 +793,11 @@ The table is the RTL's count, taken from its structure (run 2026-12-23-rtl-2).
 It counts the signals between the north half (north row, north channel,
 engines 0 and 1, the north strips and the spine's arbiter core and sequencer)
 and the south half, with clocks left out. The top's own scan chains are
-stitched after placement and are not counted. On the released top the
-channel report counts 464 functional nets across the macro rows, 318 in the
-spine and 146 in the end lanes (run 2026-12-23-release-1).
+stitched after placement and are not counted. On the top of release 1.2 the
+channel report counts 467 functional nets across the macro rows, 326 in the
+spine and 141 in the end lanes: 367 carry the plan's signals, 48 are buffered
+segments of plan signals, 20 belong to the reset and scan-enable trees and 32
+are others (run 2026-12-24-release-4; release 1.1 had 464).
 
 .. list-table::
    :header-rows: 1

@@ -53,9 +53,8 @@ Edge Stage                                                         Place
 
 The directed latency test measured four cycles at every engine port in both
 passes, and the workload window took 18,959 cycles against 28,000, in RTL
-simulation in 2026-12-24-release-3. That run was stopped during the same test
-on its routed netlists. On the routed netlists of 2026-12-23-release-2
-(release 1.1) the test gave the same figures.
+simulation and on the routed netlists of both levels in 2026-12-24-release-4
+(release 1.2), as on the routed netlists of 2026-12-23-release-2 (release 1.1).
 
 Crossing the macro rows
 -----------------------
@@ -69,14 +68,14 @@ The first RTL built the eight-way select as one OR tree over all eight
 registers, and the per-row return replaced it (run 2026-12-23-rtl-2).
 
 ========================== ========================= =====================================
-Nets across the macro rows OR tree, 2026-12-22-top-1 per-row return, 2026-12-24-release-3
+Nets across the macro rows OR tree, 2026-12-22-top-1 per-row return, 2026-12-24-release-4
 ========================== ========================= =====================================
 functional                 about 820                 467 (326 spine, 141 lanes)
 against the plan's signals about 2 times             1.14 times (409)
 ========================== ========================= =====================================
 
 Top-1 is an estimate on provisional partition views, and most of its excess
-came from the eight-way return. The figures of 2026-12-24-release-3 come from
+came from the eight-way return. The figures of 2026-12-24-release-4 come from
 its channel report, which counts the nets on the routed wires of its top, with
 2 scan and 6 clock nets besides. That top's global route had no overflow and
 its detailed route ended with no router markers.
@@ -92,7 +91,7 @@ read-data registers      256 flops                512 flops
 ======================== ======================== ==========================
 
 Macro areas follow from the macros' LEF sizes. The routed top of
-2026-12-24-release-3 holds 4,987,791 um2 of macros, the eight buffer macros'
+2026-12-24-release-4 holds 4,987,791 um2 of macros, the eight buffer macros'
 1,200,819 um2 and the four partitions' 3,786,972 um2. Its outline, 3,487.68 x
 2,324.70 um, is 47.68 um (1.4%) wider than the plan's because the end lanes
 grew from 16 to 40 um for the crossing nets (2026-12-22-top-1).

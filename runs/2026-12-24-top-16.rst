@@ -1,5 +1,5 @@
 2026-12-24-top-16: delay-cell trim on the routed top, the top's new record
-=========================================================================
+==========================================================================
 
 Inputs: commit ``f6c25ef`` in the build folder of top-15 (15 cores), ``make
 top-finish``; the stages from the floorplan to the first extraction were up

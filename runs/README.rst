@@ -73,4 +73,8 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-24-top-15              both           GDS; partition  -0.010     -0.017    +0.079 0          0     see record   ``8e7b74b`` to ``e152886``,
                                               SIGNOFF PASS                                                              new machine; delay cells after
                                                                                                                         the top's hold repair
+2026-12-24-top-16              kampar_edt     SIGNOFF PASS    +0.021     0         +0.037 0          0     see record   ``f6c25ef``, delay-cell trim
+                                                                                                                        on the routed top, top record
+2026-12-24-release-4           both           SIGNOFF PASS,   +0.021     0         +0.037 0          0     see record   ``86e6e6f``, make release
+                                              release                                                                   from a clean checkout
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

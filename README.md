@@ -13,20 +13,18 @@ parabolas along a line with a double-buffered stack in two
 
 ![kampar_edt routed](doc/images/kampar_edt_route.png)
 
-The routed top of the release 1.2 build (run 2026-12-24-release-3, flow of
-`58ff3f7`): engines 0 and 1 in the north row, 2 and 3 mirrored in the south
-row, the eight buffer macros back to back in two rows split by the 240 um
-spine, the port logic in the channels and strips.
+The routed top of release 1.2 (run 2026-12-24-release-4): engines 0 and 1 in
+the north row, 2 and 3 mirrored in the south row, the eight buffer macros back
+to back in two rows split by the 240 um spine, the port logic in the channels
+and strips.
 
 ## Status
 
-**Release 1.1 remains the signed-off release** (tag `v1.1`, one `make
-release` from a clean checkout of `31884e8`, run 2026-12-23-release-2, SIGNOFF
-PASS at the release bars for both levels). It stays buildable from its tag.
-
-**Release 1.2 is not signed off and not tagged.** Its partition is closed at
-the new margin goals; its top misses setup by 0.010 ns. The work of release
-1.2:
+**Release 1.2 is the signed-off release** (tag `v1.2`, one `make release`
+from a clean checkout of `86e6e6f`, run 2026-12-24-release-4, SIGNOFF PASS at
+the release bars for both levels, with the partition's margin goals).
+Release 1.1 (tag `v1.1`, `31884e8`, run 2026-12-23-release-2) stays
+buildable from its tag. The work of release 1.2:
 
 - The build unit's unused logic is out of the partition (`3d86f45`), and the
   proofs now hold on the RTL that ships (2026-12-24-rtl-3).
@@ -40,92 +38,77 @@ the new margin goals; its top misses setup by 0.010 ns. The work of release
   (2026-12-24-engine-21).
 - The channel report breaks the crossing nets down by kind; GDS and SPEF are
   written without time stamps.
+- The top's repair after routing takes functional hold first with the scan
+  controls held (`825600d`), buffers partition outputs on failing paths at
+  their pins (`58ff3f7`), and a trim stage takes hold delay cells off paths
+  under the setup margin where hold allows (`f6c25ef`, 2026-12-24-top-16).
 
-The build of release 1.2 is run 2026-12-24-release-3: `make signoff` from a
-clean checkout of `d708737` with the top's repair of `58ff3f7`. Sign-off
-refuses to write the record in a release run, so each level ran `signoff
-run` on that build as a run of its own:
+Release 1.1 against release 1.2, each from its `make release` run:
 
-| Level | Sign-off on the release-3 build | Result |
-|---|---|---|
-| `kampar_engine` | `signoff run --record` | SIGNOFF PASS, 29 checks, goals met; its rows of `runs/signoff.csv` come from this run |
-| `kampar_edt` | `signoff run` | SIGNOFF FAIL, 29 passed, failed slack and record: setup -0.103 ns at the slow corner in functional mode, 4 of 7,015 endpoints, `u_tile_buffer.row_returned[6]` to `u_output_packer.fifo_data[48]`, through a hold delay cell of 0.74 ns on the register's output; the record check held it against release-2's rows (power 75.53 mW against 77.55 mW, and setup) |
-| `kampar_edt`, repair rounds of `825600d` on the same routed top | `signoff run --only slack` | FAIL: setup -0.010 ns, 2 endpoints, `u_tile_buffer.packer_returned[6]` to `u_output_packer.fifo_data[48]`; hold +0.037 ns |
-
-Partition figures, release 1.1 against the release 1.2 build:
-
-| Figure (partition, slow corner with OCV and 0.25 ns uncertainty) | Release 1.1 (release-2) | Release 1.2 build (release-3) | Goal |
+| Figure | Release 1.1 (release-2) | Release 1.2 (release-4) | Goal or limit |
 |---|---|---|---|
-| Setup slack | +0.006 ns | +0.207 ns | +0.10 ns |
-| Hold slack, every corner | +0.033 ns | +0.050 ns (fast) | +0.03 ns |
-| Useful skew | about 140 registers after routing, each behind a buffer of its own, and trial buffers | 304 registers in three groups, set at the clock tree, none after routing | planned at the clock tree |
-| Cells at synthesis | 15,755 | 14,730 | |
-| Cell area (routed, without macros) | 331,915 um2 | 317,041 um2 | |
-| Utilization (cells and macros over core) | 56.0% | 55.7% | 56% rounded |
-| Die area | 967,496 um2 | 946,743 um2 | 967,500 um2 |
-| Power (workload) | 13.66 mW | 13.18 mW | |
-| Widest port register from the mean | not recorded | 0.454 ns | 0.5 ns |
+| Partition setup slack, slow corner with OCV and 0.25 ns uncertainty | +0.006 ns | +0.207 ns | +0.10 ns (goal) |
+| Partition hold slack, every corner | +0.033 ns | +0.050 ns (fast) | +0.03 ns (goal) |
+| Partition useful skew | about 140 registers after routing, each behind a buffer of its own, and trial buffers | 304 registers in three groups, set at the clock tree, none after routing | planned at the clock tree |
+| Partition cells at synthesis | 15,755 | 14,730 | 28,000 |
+| Partition cell area (routed, without macros) | 331,915 um2 | 317,041 um2 | |
+| Partition utilization (cells and macros over core) | 56.0% | 55.7% | 56% rounded |
+| Partition die area | 967,496 um2 | 946,743 um2 | 967,500 um2 |
+| Partition power (workload) | 13.66 mW | 13.18 mW | |
+| Top setup slack, slow corner with OCV | +0.075 ns | +0.021 ns | 0 |
+| Top hold slack, every corner and mode | +0.083 ns | +0.037 ns (fast) | 0 |
+| Widest port register from the mean, `clk`, functional | 0.493 ns | 0.488 ns (slow) | 0.5 ns |
+| Widest port register from the mean, `axi_clk`, functional | 0.007 ns | 0.008 ns (slow) | 0.508 ns |
+| Whole block power (workload) | 77.55 mW | 75.53 mW | |
 
-Top figures of the release 1.2 build (functional mode, `signoff run` of
-release-3): setup -0.103 ns slow, hold +0.037 ns at worst over the modes and
-corners; with the two-pass hold
-repair of `825600d` run again on that routed top, setup -0.010 ns. Release
-1.1's top had setup +0.075 ns and hold +0.083 ns. The own reports, the scan shift
-simulation, the latency test on the routed netlists and the hand-off views
-were not rerun on the release 1.2 build (release-3 record).
-
-The release 1.1 figures of both levels, signed off:
+The release 1.2 figures of both levels, signed off:
 
 | Target (specification) | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| `signoff run --release`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks | release-2 | met |
-| `signoff run --release`, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, 0 antenna nets | release-2 | met |
-| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.006 ns | release-2 | met, 6 ps of margin |
-| Hold, partition, every corner | 0 | +0.033 ns | release-2 | met |
-| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.075 ns | release-2 | met |
-| Hold, top, every corner and mode | 0 | +0.083 ns (functional and shift mode, fast) | release-2 | met |
-| Port skew at the top's port registers | 0.5 ns | 0.493 ns at worst (`clk`, slow corner) | release-2 | met, 7 ps of margin |
-| Partition die area | 967,500 um2 | 967,496 um2 | release-2 | met |
-| Top die area | 8,108,000 um2 | 8,107,810 um2 | release-2 | met |
-| Partition utilization (cells and macros over core) | 56% | 56.0% (`make report`) | release-2 | met |
-| Flat timing across both levels | 0 | setup +0.006 ns slow, hold +0.033 ns fast, both inside a partition | release-2, `make report` | met |
-| Static IR drop per rail, both levels summed | 3% | VDD 0.29%, VSS 0.26% | release-2, `make report` | met |
-| Plain channel between partitions | 30 um | none wider | release-2, `make report` | met |
-| Nets across the macro rows (plan's count) | 409 signals | 464 functional nets (318 spine, 146 end lanes) | release-2, `make report` | reported, 1.13 times the plan |
-| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and the routed netlists | release-2, `make report` | met |
-| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, RTL and routed netlists | release-2, `make report` | met |
-| Scan shift, every chain | all chains shift | both routed databases pass; a cut link fails | release-2, `make report` | met |
-| Power, whole block (workload) | none | 77.55 mW, partition 13.66 mW | release-2 | recorded |
-| Coverage, lines and branches | 90% | top 99.8% and 99.4%, partition 100% and 100% | rtl-3 (`3d86f45`) | met |
-| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-2 | within the ceiling |
-| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 15,755 synthesized (14,730 in the release 1.2 build) | release-2, rtl-3 | within the ceiling |
+| `signoff run --release`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals met | release-4 | met |
+| `signoff run --release`, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, 0 antenna nets | release-4 | met |
+| Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.207 ns | release-4 | met |
+| Hold, partition, every corner | 0 | +0.050 ns (fast) | release-4 | met |
+| Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.021 ns (`dist_ready` to `u_output_packer.credits[2]`) | release-4 | met, 21 ps of margin |
+| Hold, top, every corner and mode | 0 | +0.037 ns (functional and shift mode, fast) | release-4 | met |
+| Port skew at the top's port registers | 0.5 ns | 0.488 ns at worst (`clk`, slow corner) | release-4 | met, 12 ps of margin |
+| Partition die area | 967,500 um2 | 946,743 um2 | release-4 | met |
+| Top die area | 8,108,000 um2 | 8,107,810 um2 | release-4 | met |
+| Partition utilization (cells and macros over core) | 56% | 55.7% (`make report`) | release-4 | met |
+| Flat timing across both levels | 0 | setup +0.021 ns slow, hold +0.037 ns fast, both on top paths | release-4, `make report` | met |
+| Static IR drop per rail, both levels summed | 3% | VDD 0.28%, VSS 0.27% | release-4, `make report` | met |
+| Plain channel between partitions | 30 um | none wider | release-4, `make report` | met |
+| Nets across the macro rows (plan's count) | 409 signals | 467 functional nets (326 spine, 141 end lanes) | release-4, `make report` | reported, 1.14 times the plan |
+| Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles on the RTL and the routed netlists | release-4, `make report` | met |
+| Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, both passes, RTL and routed netlists | release-4, `make report` | met |
+| Scan shift, every chain | all chains shift | both routed databases pass; a cut link fails | release-4, `make report` | met |
+| Power, whole block (workload) | none | 75.53 mW, partition 13.18 mW | release-4 | recorded |
+| Coverage, lines and branches | 90% | top 99.8% and 99.4%, partition 100% and 100% | release-4 | met |
+| Top's own cells (estimate 12,000, ceiling 24,000) | 24,000 | 9,168 synthesized (partitions counted as cells) | release-4 | within the ceiling |
+| Partition cells (estimate 14,000, ceiling 28,000) | 28,000 | 14,730 synthesized | release-4 | within the ceiling |
 
 Closed: the specification, the review table, the reference model, the RTL;
 the testbench with gate-level runs of both levels; the directed latency test
 on the RTL and the routed netlists; proofs on the partition's envelope build;
-constraints of both levels and modes; both levels of release 1.1 signed off
-from a clean checkout; flat timing across the levels; scan shift through
-every chain of both routed databases; the hand-off views of release 1.1; the
-partition of release 1.2 at its margin goals.
+constraints of both levels and modes; both levels of release 1.2 signed off
+from a clean checkout at the release bars, the partition at its margin goals;
+flat timing across the levels; scan shift through every chain of both routed
+databases; the hand-off views of release 1.2.
 
-Open: the top of release 1.2 misses setup by 0.010 ns, so release 1.2 has no
-`make release` run and no tag; the top's record rows in `runs/signoff.csv`
-are still release-2's. Run 2026-12-24-top-15 rebuilt both levels on a new
-machine: the partition repeated release-3's figures exactly and passed its
-whole `signoff run` (30 checks, record included). With the flow of `bb70361`
-the top ends at -0.010 ns (TNS -0.017 ns) and hold +0.079 ns in its own final
-report; its sign-off was not run on that build. The weaknesses below are not mended.
+Open: nothing is pending in `signoff/pending`. The weaknesses below are not
+mended. The top's setup margin at sign-off is 21 ps, on an input path.
 
-The hand-off views (`build/handoff` of release-2, not committed): GDS,
+The hand-off views (`build/handoff` of release-4, not committed): GDS,
 LEF, Liberty per corner, scan-inserted netlists, SPEF per corner and SDC per
-mode of both levels, with `MANIFEST.sha256` (`kampar_edt.gds` 8754ed29...).
-Their use is described in the integration notes. From `d964d24` on, the GDS
-library header carries no time stamp, and from `985de89` on the SPEF date
-lines are empty, so a rebuild that gives the same databases gives the same
-GDS and SPEF. The partition's GDS, streamed twice more from the DEF of
-release-3, came out byte for byte the same as the flow's (`dfeb3318...`).
-The top's GDS and two whole builds have not been compared; the Liberty views
-carry no date, and the netlists and LEF none either.
+mode of both levels, with `MANIFEST.sha256` (`kampar_edt.gds` 07c81fb1...).
+Their use is described in the integration notes. The GDS library header
+carries no time stamp (from `d964d24`) and the SPEF date lines are empty
+(from `985de89`), so a rebuild that gives the same databases gives the same
+GDS and SPEF. Every file of release-4's hand-off, GDS, LEF, Liberty,
+netlists, SPEF and SDC of both levels, repeats byte for byte: its
+`MANIFEST.sha256` is the same file as that of `make handoff` on the build of
+top-16 in another build folder, and the two builds' databases are
+byte-identical (release-4 record).
 
 ### RTL freeze
 
@@ -177,23 +160,20 @@ survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- The top of the release 1.2 build missed setup by 0.103 ns in functional
-  mode at the slow corner, on four endpoints from the tile buffer's
-  `row_returned[6]` to the output packer's `fifo_data`. The hold repair of
-  the top's second repair round had put an `sg13g2_dlygate4sd3_1` (0.74 ns)
-  on the register's output, which these paths share with the hold-critical
-  one. That repair ran with the scan controls free, where shift paths
-  already fail setup at the functional period, so it did not hold back for
-  functional setup (release-3). `825600d` repairs functional hold first with
-  the controls held; on the same routed top the rounds then end at
-  -0.010 ns (`packer_returned[6]` to `fifo_data[48]`, 2 endpoints). The
-  whole build of top-15 gives the same figure. That path now carries
-  `hold14120` (0.72 ns), which the second round's hold repair adds with the
-  scan controls free, although hold through it has +0.40 ns to spare.
-  `bb70361` takes such cells out after the hold repair when hold allows, but
-  in the repair's session the path reads above the 0.1 ns margin, so the step
-  finds nothing; a third round that picked cells on extracted parasitics
-  stopped with GRT-0703 and was reverted (top-15).
+- The top's second repair round still puts hold delay cells on functional
+  paths when it repairs hold with the scan controls free: in top-15 it put
+  `hold14120` (0.72 ns) after `u_tile_buffer.packer_returned[6]`, and the
+  output packer missed setup by 0.010 ns. The trim stage after the rounds
+  (`flow/top/trim.tcl`, top-16) takes such a cell out of the routed top when
+  each corner's hold slack through it, less its delay, keeps 0.08 ns; the
+  repair that adds it is unchanged. The trim's figure leaves out the change
+  of wire on the merged net (0.137 ns read before and after the removal in
+  top-16).
+- Sign-off's worst setup path of the top is an input path, `dist_ready` to
+  `u_output_packer.credits[2]`, at +0.021 ns (top-16). The flow's own timing
+  of the same routed top reads +0.132 ns on that path (its input delay counts
+  from the register clocked at the mean, 2.778 ns); the 0.11 ns between the
+  two timings has not been traced.
 - The partition's clock-tree and global-route repairs leave rebuffers in
   chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
   path). The placement stage removes them; the later stages do not.
@@ -215,12 +195,11 @@ Known weaknesses, found in the runs and not yet mended:
 - Sign-off does not read the proofs, so the partition's survivor stays a
   survivor in its draw.
 - Functional nets across the macro rows exceed the plan's 409 signals: 464
-  on release 1.1's top (release-2) and 467 on the routed top of the release
-  1.2 build before the repair of `58ff3f7` (release-3, 326 spine, 141 end
-  lanes). The channel report breaks them down by kind: 368 carry the plan's
-  signals, 47 are buffered segments of plan signals (mostly the BIST port's
-  data), 20 belong to the reset and scan-enable trees and 32 are others
-  (integration notes, Nets across the macro rows).
+  on release 1.1's top (release-2) and 467 on release 1.2's (release-4, 326
+  spine, 141 end lanes). The channel report breaks them down by kind: 367
+  carry the plan's signals, 48 are buffered segments of plan signals (mostly
+  the BIST port's data), 20 belong to the reset and scan-enable trees and 32
+  are others (integration notes, Nets across the macro rows).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
@@ -236,7 +215,7 @@ Known weaknesses, found in the runs and not yet mended:
   `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of `u_bank1_even` and
   `bist_din[14]` of `u_engine1`. The kit's deck, which sign-off runs, and the
   router's check pass them; no diode was added. The stricter reading has not
-  been run on the release 1.2 build.
+  been run on release 1.2.
 
 ## Layout
 
@@ -246,8 +225,9 @@ Known weaknesses, found in the runs and not yet mended:
 | `kampar_engine` | 1,376.16 x 687.96 um (2:1) | [routed](doc/images/kampar_engine_route.png), [placement](doc/images/kampar_engine_place.png), [build loop region trial](doc/images/kampar_engine_loop_region.png) |
 
 The pictures are copied from the flow's reports by `make pictures`. The
-routed pictures and the partition's placement are from the release 1.2
-build (2026-12-24-release-3, the top with the repair of `58ff3f7`); the top's
+top's routed picture is release 1.2's (2026-12-24-release-4); the
+partition's routed and placement pictures are from 2026-12-24-release-3,
+whose partition release-4 repeats byte for byte; the top's
 placement and congestion pictures are release 1.1's, made again from the
 databases of 2026-12-23-release-1 in 2026-12-23-probe-1. The region trial is
 the west region of 2026-12-24-engine-21, placed. In the routed partition the two
@@ -273,19 +253,19 @@ prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
 partition's placement with the scan-shift simulation. On a clean clone of
-`bcccad3` with an empty home it ended `ci: 12 passed, 0 failed` after 29
-minutes on three cores, beside a flow run.
+`86e6e6f` with an empty home it ended `ci: 12 passed, 0 failed` after 21
+minutes, beside the partition's flow of a release run.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
 last, since its levels check reads the partition's run), the project's own
 reports and the hand-off views. It runs every step and fails at the end if
 any step failed. `make release` is the same run with the release bars
-(`signoff run --release`), and took 77 minutes from an empty build folder on
-15 cores (2026-12-23-release-2). A release run compares the figures with
+(`signoff run --release`), and took 106 minutes from an empty build folder
+on 15 cores (2026-12-24-release-4). A release run compares the figures with
 `runs/signoff.csv` and cannot write it, so after a change that moves them
 each level's `signoff run --record` must run, as a run of its own, before the
-release (2026-12-24-release-3). Its parts:
+release (2026-12-24-release-3, 2026-12-24-top-16). Its parts:
 
 | Target | Result |
 |---|---|
