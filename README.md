@@ -70,7 +70,7 @@ The release 1.2 figures of both levels, signed off:
 | Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.207 ns | release-4 | met |
 | Hold, partition, every corner | 0 | +0.050 ns (fast) | release-4 | met |
 | Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.021 ns (`dist_ready` to `u_output_packer.credits[2]`) | release-4 | met, 21 ps of margin |
-| Hold, top, every corner and mode | 0 | +0.037 ns (functional and shift mode, fast) | release-4 | met |
+| Hold, top, every corner and mode | 0 | +0.037 ns (output `dist_last`, fast corner, both modes; +0.077 ns between registers) | release-4 | met |
 | Port skew at the top's port registers | 0.5 ns | 0.488 ns at worst (`clk`, slow corner) | release-4 | met, 12 ps of margin |
 | Partition die area | 967,500 um2 | 946,743 um2 | release-4 | met |
 | Top die area | 8,108,000 um2 | 8,107,810 um2 | release-4 | met |
