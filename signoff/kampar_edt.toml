@@ -30,6 +30,16 @@ lef = "$top_dir/engine_views/kampar_engine.lef"
 gds = "$top_dir/engine_views/6_final.gds"
 lib = { slow = "$top_dir/engine_views/kampar_engine_slow.lib", typical = "$top_dir/engine_views/kampar_engine_typ.lib", fast = "$top_dir/engine_views/kampar_engine_fast.lib" }
 
+# margin goals of release 1.3, tighter than the specification's limits so
+# that the top keeps its timing through a re-extraction or a small ECO
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.03
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

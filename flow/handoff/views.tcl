@@ -30,11 +30,10 @@ puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $channel
 
 source flow/top/constraints.tcl
-top_timing $views_sdc
+top_timing $views_sdc {read_spef $spef($corner)}
 
 # functional mode, as the constraints give it; the flow frees scan controls
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-read_spef $spef($corner)
 
 report_worst_slack -max
 report_worst_slack -min

@@ -25,12 +25,11 @@ if {$stage eq "3_3_detail_place"} {
   estimate_parasitics -placement
 } else {
   source flow/top/constraints.tcl
-  top_timing constraints/kampar_edt.func.sdc
   set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
   if {$stage eq "6_final"} {
-    read_spef $top_dir/6_final_$corner.spef
+    top_timing constraints/kampar_edt.func.sdc {read_spef $top_dir/6_final_$corner.spef}
   } else {
-    estimate_parasitics -placement
+    top_timing constraints/kampar_edt.func.sdc {estimate_parasitics -placement}
   }
 }
 puts "crossing: $stage, $corner corner"

@@ -273,9 +273,11 @@ repair_clock_nets -max_wire_length 600
 global_connect
 detailed_placement
 
-# port delays now count from the built tree's mean arrival
-top_timing $sdc
+# propagated clocks on the built tree; the port delays are read again once
+# the tree below is final
+top_rc
 estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # Clock gates
 # A gated register is clocked through the gate and the gate's own tree, about
@@ -344,15 +346,13 @@ puts "cts: $hoisted clock gates hung higher"
 estimate_parasitics -placement
 
 # Port registers
-# Sign-off holds the registers on port paths to 0.5 ns about their own mean
-# arrival. In run top-5 the BIST port's registers hung on a trunk buffer and
-# came 0.9 ns ahead of that mean; the leaf buffers above mend that cause. A
-# port register still more than 0.35 ns ahead of the mean gets buffers in
-# front of the registers of its leaf, one stage for each 0.14 ns, to 0.15 ns
-# ahead of it, in up to three rounds as the mean moves. Late ones are listed.
-# Every port register brought to the mean of all registers instead (run
-# top-8) delayed the output packer's leaves, and hold repair then put 2.4 ns
-# of delay cells on the read return into them.
+# Sign-off holds the registers on port paths to 0.5 ns about the mean arrival
+# of all the top's registers of their clock. In run top-5 the BIST port's
+# registers hung on a trunk buffer and came 0.9 ns ahead; the leaf buffers
+# above mend that cause. The rest are planned at the mean by
+# top_balance_port_registers. In run top-8, with the output packer's leaves
+# at the mean and hold repair with the scan controls free, hold repair put
+# 2.4 ns of delay cells on the read return into them.
 top_balance_port_registers clkbuf_port_delay 3 1
 
 # mean late arrival at the scan flops of one clock
@@ -410,6 +410,9 @@ for {set round 0} {$round < 3} {incr round} {
   set stage_delay [expr {max(0.05, ($difference - $measured) / $stages)}]
 }
 
+# port delays count from the register nearest the finished tree's mean
+top_sdc $sdc
+
 sta::redirect_file_begin $reports/4_cts_clock.txt
 report_clock_latency -include_internal_latency -digits 3
 report_clock_skew -digits 3
@@ -422,8 +425,9 @@ write_db $top_dir/4_0_cts_tree.odb
 # Setup is repaired in functional mode, as sign-off times it, because the
 # freed scan_en and test_mode nets reach every flop of the die within half a
 # period and would take the whole effort. Their shift paths have 40 ns.
-# Hold is repaired with them free, so that the chains get it too. Wires over
-# 1,200 um are buffered, since a 3 mm net from bist_en was left whole.
+# Hold is repaired in functional and then in shift mode (top_repair_hold).
+# Wires over 1,200 um are buffered, since a 3 mm net from bist_en was left
+# whole.
 repair_design -max_wire_length 1200 -slew_margin 20 -cap_margin 20
 detailed_placement -max_displacement {1000 600}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
@@ -481,7 +485,7 @@ top_partition_pin_hold pin_hold
 # hold repair keeps 0.3 ns of setup slack on the paths that it delays, since
 # setup reads about 0.5 ns worse at global route than here. in run top-8 it
 # put 2.4 ns of delay cells on a read-return path that then failed by 1.3 ns.
-repair_timing -hold -hold_margin 0.03 -setup_margin 0.3
+top_repair_hold 0.03 0.3
 if {[top_repair_macro_slew $buffer_macro 0.55] > 0} {
   estimate_parasitics -placement
 }

@@ -25,7 +25,6 @@ set kit_macro_corner(typ) typ_1p20V_25C
 dict set flow_extraction_scale typ 1.0
 kit_read_liberty [list $buffer_macro] \
   [list slow $::env(ENGINE_LIB_SLOW) typ $::env(ENGINE_LIB_TYP) fast $::env(ENGINE_LIB_FAST)]
-top_timing constraints/kampar_edt.func.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {![grt::have_routes]} {
   error "eco: $eco_input.odb holds no global route"
@@ -34,7 +33,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 remove_fillers
-eco_read_spef $top_dir/$eco_input
+top_timing constraints/kampar_edt.func.sdc {eco_read_spef $top_dir/$eco_input}
 
 # sta pin of a database pin, whose instance name the database keeps escaped
 proc eco_pin {iterm} {
@@ -119,6 +118,11 @@ proc eco_antenna_split {report} {
       }
     }
     set count [llength $near]
+    if {$count <= 1} {
+      eco_diode $iterm
+      puts "eco: diode at $inst_name/$mterm, the only load near it, for the antenna rule"
+      continue
+    }
     set name ${::prefix}_antenna_[incr ::antenna_split]
     insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [lmap load $near {eco_pin $load}] \
       -buffer_name $name -net_name ${name}_net \
@@ -128,8 +132,73 @@ proc eco_antenna_split {report} {
   return [llength $pins]
 }
 
+# a diode beside a gate input
+set diode_count 0
+proc eco_diode {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_antennanp] ${::prefix}_diode_[incr ::diode_count]]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect [$iterm getNet]
+}
+
+# The kit's antenna deck, which sign-off runs, and the router both count a
+# driver's diffusion as protection once any metal joins it, which a higher
+# metal may do only after the lower layers are etched. A stricter reading
+# counts only a diode of more than 0.16 um2 and found two gate inputs at
+# 200.0 and 200.4 on release 1.2's top, against a limit of 200. The router's
+# verbose report gives each pin's cumulative ratio on every layer until a
+# large diffusion joins (the required ratio is still 200 there). It leaves
+# out Metal1, up to 4 more, so a pin at 180 or more gets a diode beside it.
+proc eco_strict_antennas {report threshold} {
+  check_antennas -verbose -report_file $report
+  set pins [dict create]
+  set channel [open $report r]
+  while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {[regexp {^Pin:\s+(\S+)/(\S+) \(} $line -> inst mterm]} {
+      set pin [list $inst $mterm]
+    } elseif {[regexp {^Cumulative area ratio:\s+([0-9.]+)$} $line -> ratio]} {
+      set cumulative $ratio
+    } elseif {[regexp {^Required ratio:\s+([0-9.]+) \(Cumulative area\)$} $line -> required]} {
+      if {$required == 200.0 && $cumulative >= $threshold
+          && (![dict exists $pins $pin] || [dict get $pins $pin] < $cumulative)} {
+        dict set pins $pin $cumulative
+      }
+    }
+  }
+  close $channel
+  set added 0
+  dict for {pin ratio} $pins {
+    lassign $pin inst_name mterm
+    set inst [$::block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      error "eco: no instance $inst_name, named by check_antennas"
+    }
+    set iterm [$inst findITerm $mterm]
+    set protected 0
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lassign [$load getAvgXY] found x y
+        lassign [$iterm getAvgXY] found pin_x pin_y
+        if {abs($x - $pin_x) + abs($y - $pin_y) <= 10 * $::dbu} {
+          set protected 1
+        }
+      }
+    }
+    if {!$protected} {
+      eco_diode $iterm
+      puts [format "eco: diode at %s/%s, cumulative antenna ratio %.1f without the driver's diffusion" $inst_name $mterm $ratio]
+      incr added
+    }
+  }
+  puts "eco: [dict size $pins] gate inputs at $threshold or more without the driver's diffusion, $added diodes added"
+  return $added
+}
+
 check_antennas -report_file $reports/${eco_output}_antennas_in.rpt
 eco_antenna_split $reports/${eco_output}_antennas_in.rpt
+eco_strict_antennas $reports/${eco_output}_antennas_strict.rpt 180
 
 # Cells that the repair has not changed are locked, so that the legalizer
 # moves only new and resized ones. In a trial on the routed database of run
@@ -315,9 +384,9 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Hold at all three corners, with the scan controls free so that shift paths
-# get it too. A margin of 0.05 ns came back at 0.03 ns once the new buffers
-# were routed, so 0.08 ns is asked for.
+# Hold at all three corners, in functional and then in shift mode. A margin
+# of 0.05 ns came back at 0.03 ns once the new buffers were routed, so
+# 0.08 ns is asked for.
 # Port registers that routing left more than 0.35 ns ahead of their mean
 # (edge_ready 0.6 ns ahead in run top-11) get clock delay here too.
 top_balance_port_registers ${prefix}_port_delay 1 0
@@ -330,14 +399,7 @@ set_input_delay {*}[at_mean_arrival clk] -min 0.0 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival axi_clk] -min 0.0 [get_ports axi_rst_n]
 unset_path_exceptions -hold -from [get_ports {rst_n axi_rst_n}]
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
-# functional paths first, with the scan controls held, so that the repair
-# keeps their setup. with the controls free, shift paths already fail setup
-# at the functional period, and in release-3 the repair put a 0.74 ns delay
-# cell on u_tile_buffer.row_returned[6] that cost functional setup 0.10 ns.
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 0.08 -setup_margin 0.1
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 0.08
+top_repair_hold 0.08 0.1
 report_checks -path_delay min -from [get_ports {rst_n axi_rst_n}] -format end
 set_false_path -hold -from [get_ports {rst_n axi_rst_n}]
 eco_repair_drivers 1

@@ -48,7 +48,26 @@ proc eco_figures {} {
   dict set figures "capacitance violations (pins)" [sta::max_capacitance_violation_count]
   dict set figures "fanout over 8 (drivers)" [expr {[llength [eco_fanout_drivers]] / 2}]
   dict set figures "antenna violations (nets)" [check_antennas]
+  lassign [eco_hold_cells] count area
+  dict set figures "hold cells (count)" $count
+  dict set figures "hold cell area (um2)" [format %.0f $area]
   return $figures
+}
+
+# delay cells and the buffers that hold repair named, with their area
+proc eco_hold_cells {} {
+  set count 0
+  set area 0.0
+  set block [ord::get_db_block]
+  set square [expr {double([$block getDbUnitsPerMicron]) ** 2}]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match sg13g2_dlygate* [$master getName]] || [regexp {^hold[0-9]+$} [$inst getName]]} {
+      incr count
+      set area [expr {$area + [$master getWidth] * double([$master getHeight]) / $square}]
+    }
+  }
+  return [list $count $area]
 }
 
 # cells with their masters and places, nets with their pins

@@ -2,6 +2,7 @@ source flow/common/kit.tcl
 source flow/common/checks.tcl
 source flow/top/report.tcl
 source flow/top/constraints.tcl
+source flow/top/eco_lib.tcl
 set_thread_count 4
 
 set top_dir $::env(TOP_DIR)
@@ -9,7 +10,6 @@ set reports $top_dir/reports
 read_db $top_dir/5_5_trim.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
-top_timing constraints/kampar_edt.func.sdc
 set block [ord::get_db_block]
 
 flow_check_macros
@@ -17,6 +17,8 @@ flow_check_supply
 check_placement -verbose
 check_antennas -report_file $reports/6_final_antennas.rpt
 top_report_stage final
+lassign [eco_hold_cells] hold_count hold_area
+puts [format "finish: %d hold cells, %.0f um2" $hold_count $hold_area]
 
 # database, def and netlist before extraction, which drops the router's patches
 write_db $top_dir/6_final.odb
@@ -29,8 +31,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file build/kit/rcx_patterns.rules
 write_spef $top_dir/6_final.spef
 flow_corner_spef $top_dir/6_final.spef
-read_spef -corner slow $top_dir/6_final_slow.spef
-read_spef -corner fast $top_dir/6_final_fast.spef
+top_timing constraints/kampar_edt.func.sdc {
+  read_spef -corner slow $top_dir/6_final_slow.spef
+  read_spef -corner fast $top_dir/6_final_fast.spef
+}
 
 set slow [sta::find_scene slow]
 set fast [sta::find_scene fast]

@@ -11,7 +11,7 @@ set sdc constraints/kampar_edt.func.sdc
 read_db $top_dir/4_1_cts.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
-top_timing $sdc
+top_rc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -33,6 +33,7 @@ check_placement -verbose
 global_route -congestion_iterations 30 -allow_congestion -verbose \
   -congestion_report_file $reports/5_1_grt_congestion.rpt
 estimate_parasitics -global_routing
+top_sdc $sdc
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
@@ -46,7 +47,7 @@ detailed_placement -max_displacement {1000 600}
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_timing -hold -hold_margin 0.03
+top_repair_hold 0.03 0.1
 top_repair_macro_slew RM_IHPSG13_1P_512x64_c2_bm_bist 0.55
 global_connect
 # buffers that repair put over a partition are 340 um from the nearest row

@@ -89,46 +89,65 @@ proc port_registers {} {
   return $clock_pins
 }
 
-# Buffers in front of the registers of each leaf that carries a port register
-# more than 0.35 ns ahead of the port registers' mean, one stage for each
-# 0.14 ns, to 0.15 ns ahead of it, in up to three rounds as the mean moves.
-# Late ones are listed. Returns the count of buffers. After the clock tree
-# each round is legalized and estimated again; on a routed database the
-# repair that calls it legalizes and routes afterwards.
+# each register's clock latency of one clock in ns at one corner, midway
+# between its early and late edge, as sign-off reads it: clock gates, macros
+# and partitions are no sinks of the tree
+proc register_latencies {clock corner} {
+  set found [dict create]
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    dict set found [get_full_name $pin] [expr {1e9 * [dict get $corners $corner]}]
+  }
+  return $found
+}
+
+# Port registers are planned at the mean clock arrival of all the top's
+# registers, as sign-off measures their skew, less 0.05 ns. A leaf that
+# carries one more than 0.20 ns ahead of that mean at the slow corner gets
+# buffers in front of its registers, one stage for each 0.14 ns, in up to
+# three rounds as the mean moves. Late ones are listed. Up to release 1.2 the
+# target was the port registers' own mean, 0.04 ns below that of all
+# registers, with a window of 0.35 ns on the late edge, and the output
+# packer's port registers ended 0.49 ns ahead at sign-off. The output packer
+# takes dist_ready and launches the distance stream, and at the mean its
+# input paths gain what its outputs, which had over 1 ns of setup left, lose.
+# Returns the count of buffers. After the clock tree each round is legalized
+# and estimated again; on a routed database the repair that calls it
+# legalizes and routes afterwards.
 proc top_balance_port_registers {prefix rounds legalize} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set port_delay_count 0
   for {set round 0} {$round < $rounds} {incr round} {
+    set latency [register_latencies clk slow]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
     set clock_pins [port_registers]
-    set total 0.0
-    foreach pin $clock_pins {
-      set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    }
-    set mean [expr {$total / [llength $clock_pins]}]
     set early [dict create]
     set late {}
     foreach pin $clock_pins {
-      set arrival [get_property $pin arrival_max_rise]
-      if {$arrival < $mean - 0.35} {
+      set name [get_full_name $pin]
+      if {![dict exists $latency $name]} {
+        error "repair: no clock latency for port register $name"
+      }
+      set offset [expr {[dict get $latency $name] - $mean}]
+      if {$offset < -0.20} {
         set net [get_full_name [get_nets -of_objects $pin]]
-        if {![dict exists $early $net] || $arrival < [dict get $early $net]} {
-          dict set early $net $arrival
+        if {![dict exists $early $net] || $offset < [dict get $early $net]} {
+          dict set early $net $offset
         }
-      } elseif {$arrival > $mean + 0.35} {
-        lappend late [format "%s %.3f" [get_full_name $pin] $arrival]
+      } elseif {$offset > 0.25} {
+        lappend late [format "%s %+.3f" $name $offset]
       }
     }
-    puts [format "repair: %d port registers of clk, mean %.3f ns, all registers %.3f ns, %d leaves more than 0.35 ns ahead, %d registers more than 0.35 ns behind" \
-      [llength $clock_pins] $mean [mean_clock_arrival clk slow] [dict size $early] [llength $late]]
+    puts [format "repair: %d port registers of clk, mean of all %d registers %.3f ns, %d leaves more than 0.20 ns ahead, %d registers more than 0.25 ns behind" \
+      [llength $clock_pins] [dict size $latency] $mean [dict size $early] [llength $late]]
     foreach line [lrange $late 0 9] {
       puts "repair: late port register $line"
     }
     if {[dict size $early] == 0} {
       break
     }
-    dict for {net arrival} $early {
-      set stages [expr {max(1, int(round(($mean - 0.15 - $arrival) / 0.14)))}]
+    dict for {net offset} $early {
+      set stages [expr {max(1, int(round((-0.05 - $offset) / 0.14)))}]
       # registers only, so that the gated trees below the leaf keep their time
       set loads {}
       foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
@@ -156,4 +175,69 @@ proc top_balance_port_registers {prefix rounds legalize} {
     }
   }
   return $port_delay_count
+}
+
+# Hold in the two modes that sign-off times. Functional paths come first,
+# with the scan controls held at 0, so that the repair keeps their setup
+# margin. Shift mode follows with both controls at 1, where the scan flops'
+# functional inputs are deselected, so delay cells go only where shift paths
+# alone pass (scan inputs and the chains' links). With the controls free, as
+# up to release 1.2, shift paths failed setup at the functional period, the
+# setup margin no longer held, and delay cells could land on functional paths.
+proc top_repair_hold {hold_margin setup_margin} {
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+  set before [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set before [$inst getName] 1
+  }
+  set_case_analysis 1 [get_ports {test_mode scan_en}]
+  repair_timing -hold -hold_margin $hold_margin
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  set added 0
+  set functional 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $before [$inst getName]]} {
+      continue
+    }
+    incr added
+    set loads [top_cell_loads $inst]
+    if {[llength $loads] > 0} {
+      incr functional
+      puts "repair: shift-mode hold cell [$inst getName] drives [join [lrange $loads 0 3] {, }]"
+    }
+  }
+  puts "repair: $added shift-mode hold cells, $functional of them with a load outside the scan paths"
+}
+
+# loads of a cell beyond the shift paths: every pin it drives that is not a
+# scan data input, a scan output or a partition's scan input, followed
+# through other repair cells
+proc top_cell_loads {inst} {
+  set found {}
+  if {[$inst findITerm X] eq "NULL" || [[$inst findITerm X] getNet] eq "NULL"} {
+    return [list [$inst getName]]
+  }
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set master [[$load getMaster] getName]
+    if {$master eq "sg13g2_antennanp" || $pin eq "SCD" || ($master eq "kampar_engine" && [string match scan_in* $pin])} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|dlygate)} $master] && [$load findITerm X] ne "NULL"} {
+      lappend found {*}[top_cell_loads $load]
+    } else {
+      lappend found [$load getName]/$pin
+    }
+  }
+  foreach bterm [[[$inst findITerm X] getNet] getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+      lappend found [$bterm getName]
+    }
+  }
+  return $found
 }

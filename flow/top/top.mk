@@ -115,7 +115,7 @@ top-finish: top-trim
 	  --out $(TOP_DIR)/6_final.def --out $(TOP_DIR)/6_final.spef \
 	  --out $(TOP_DIR)/6_final_slow.spef --out $(TOP_DIR)/6_final_fast.spef \
 	  $(TOP_DIR)/5_5_trim.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
-	  flow/top/finish.tcl flow/top/report.tcl flow/top/constraints.tcl \
+	  flow/top/finish.tcl flow/top/report.tcl flow/top/constraints.tcl flow/top/eco_lib.tcl \
 	  -- $(top_openroad) flow/top/finish.tcl
 	@flow/common/stage.sh top-gds $(top_logs)/6_gds.log --out $(TOP_DIR)/6_final.gds \
 	  $(KIT_STAMP) flow/top/stream.py $(TOP_DIR)/6_final.def $(top_gds_files) $(ENGINE_GDS) -- \

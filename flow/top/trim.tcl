@@ -29,7 +29,6 @@ set kit_macro_corner(typ) typ_1p20V_25C
 dict set flow_extraction_scale typ 1.0
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} \
   [list slow $::env(ENGINE_LIB_SLOW) typ $::env(ENGINE_LIB_TYP) fast $::env(ENGINE_LIB_FAST)]
-top_timing constraints/kampar_edt.func.sdc
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 if {![grt::have_routes]} {
   error "trim: $eco_input.odb holds no global route"
@@ -38,7 +37,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 remove_fillers
-eco_read_spef $top_dir/$eco_input
+top_timing constraints/kampar_edt.func.sdc {eco_read_spef $top_dir/$eco_input}
 set before [eco_figures]
 set cells_before [eco_cells]
 set nets_before [eco_nets]
