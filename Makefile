@@ -202,6 +202,9 @@ release:
 
 -include flow/top/top.mk
 -include flow/report/report.mk
+-include flow/report/clock_groups.mk
+-include flow/report/correlation.mk
+-include flow/report/antenna.mk
 -include flow/handoff/handoff.mk
 -include flow/check/targets.mk
 -include tests/sim.mk

@@ -8,7 +8,8 @@ report_openroad = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -th
 # every report, each run even when one before it fails
 report:
 	@status=0; \
-	for target in report-flat-timing report-clock-skew report-utilization report-ir-drop report-channels report-latency report-scan; do \
+	for target in report-flat-timing report-clock-skew report-clock-groups report-correlation report-utilization report-ir-drop \
+	  report-channels report-latency report-scan report-antenna; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -63,4 +64,9 @@ report-scan:
 
 # each report fails on a deliberately bad input
 test-report: kit
-	tests/report/run.sh
+	@status=0; \
+	tests/report/run.sh || status=1; \
+	$(MAKE) --no-print-directory test-report-clock-groups || status=1; \
+	$(MAKE) --no-print-directory test-correlation || status=1; \
+	$(MAKE) --no-print-directory test-report-antenna || status=1; \
+	exit $$status
