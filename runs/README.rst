@@ -77,4 +77,7 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         on the routed top, top record
 2026-12-24-release-4           both           SIGNOFF PASS,   +0.021     0         +0.037 0          0     see record   ``86e6e6f``, make release
                                               release                                                                   from a clean checkout
+2026-12-24-probe-2             kampar_edt     correlation,    +0.021     0         +0.037 n/a        n/a   n/a          ``86e6e6f`` databases, reports
+                                              clock groups,                                                             of ``80dc7b4``
+                                              antenna probe
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
