@@ -80,4 +80,9 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-24-probe-2             kampar_edt     correlation,    +0.021     0         +0.037 n/a        n/a   n/a          ``86e6e6f`` databases, reports
                                               clock groups,                                                             of ``80dc7b4``
                                               antenna probe
+2026-12-24-top-17              kampar_edt     sign-off run,   +0.098     0         +0.073 0          0     see record   ``ef27375``, parasitics before
+                                              clocks fail                                                               the SDC, hold by mode, port
+                                                                                                                        registers at the mean
+2026-12-24-top-18              kampar_edt     GDS             +0.107     0         +0.079 0          0     see record   ``ef27375`` with gates hung
+                                                                                                                        higher, not kept
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

@@ -338,12 +338,12 @@ proc eco_repair_drivers {buffering} {
 for {set round 1} {$round <= 4} {incr round} {
   set resized [eco_repair_drivers 0]
   set_case_analysis 0 [get_ports {test_mode scan_en}]
-  repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+  repair_timing -setup -setup_margin 0.15 -sequence sizeup -skip_pin_swap
   eco_read_spef $top_dir/$eco_input
   set setup [expr {1e9 * [sta::worst_slack_scene [sta::find_scene slow] max]}]
   unset_case_analysis [get_ports {test_mode scan_en}]
   puts [format "eco: sizing round %d, %d drivers sized for their limits, slow setup WNS %.3f ns" $round $resized $setup]
-  if {$resized == 0 && $setup >= 0.05} {
+  if {$resized == 0 && $setup >= 0.15} {
     break
   }
 }
@@ -381,7 +381,7 @@ foreach name $partition_outputs {
   puts "eco: $name drives through $buffer"
 }
 set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 0.1 -sequence sizeup -skip_pin_swap
+repair_timing -setup -setup_margin 0.15 -sequence sizeup -skip_pin_swap
 unset_case_analysis [get_ports {test_mode scan_en}]
 
 # Hold at all three corners, in functional and then in shift mode. A margin

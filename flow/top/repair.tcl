@@ -110,7 +110,8 @@ proc register_latencies {clock corner} {
 # packer's port registers ended 0.49 ns ahead at sign-off. The output packer
 # takes dist_ready and launches the distance stream, and at the mean its
 # input paths gain what its outputs, which had over 1 ns of setup left, lose.
-# Returns the count of buffers. After the clock tree each round is legalized
+# The last stage is an sg13g2_buf_8, which drives the leaf's wire as the leaf
+# buffer did. Returns the count of buffers. After the clock tree each round is legalized
 # and estimated again; on a routed database the repair that calls it
 # legalizes and routes afterwards.
 proc top_balance_port_registers {prefix rounds legalize} {
@@ -163,7 +164,8 @@ proc top_balance_port_registers {prefix rounds legalize} {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
       for {set stage 0} {$stage < $stages} {incr stage} {
         set name ${prefix}_$port_delay_count
-        insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name ${name}_net \
+        set master [expr {$stage == $stages - 1 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+        insert_buffer -buffer_cell $master -load_pins $loads -buffer_name $name -net_name ${name}_net \
           -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu + 4.0 * ($stage + 1)}]]
         [sta::sta_to_db_net [get_nets -of_objects [lindex $loads 0]]] setSigType CLOCK
         incr port_delay_count

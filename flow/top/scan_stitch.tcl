@@ -46,9 +46,37 @@ proc top_scan_port_location {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# 1 where a clock gate drives the clock pin, through buffers
+proc top_scan_gated {inst} {
+  set iterm [$inst findITerm CLK]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach candidate [[$iterm getNet] getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_*lgcp* $master]} {
+      return 1
+    }
+    if {![regexp {^sg13g2_(buf|clkbuf)} $master]} {
+      return 0
+    }
+    set iterm [[$driver getInst] findITerm A]
+  }
+  return 0
+}
+
 # Greedy nearest-neighbour order from the chain's scan input. A synchronizer's
 # first stage never ends a chain, because the crossing check would then see
-# the scan output launched from it.
+# the scan output launched from it. The last flop is a port register in
+# functional mode, held to the mean clock arrival, so it is one without a
+# clock gate: in release 1.2 chain 17 ended on a write queue's skid register,
+# 0.42 ns after the mean behind its gate's own tree.
 proc top_scan_order {insts start} {
   set remaining {}
   foreach inst $insts {
@@ -74,9 +102,12 @@ proc top_scan_order {insts start} {
     set x [lindex $item 1]
     set y [lindex $item 2]
   }
-  set last [lindex $order end]
-  if {[llength $order] > 1 && [regexp {reset_sync.*stage1} [$last getName]]} {
-    set order [linsert [lrange $order 0 end-1] end-1 $last]
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    set inst [lindex $order $index]
+    if {![top_scan_gated $inst] && ![regexp {reset_sync.*stage1} [$inst getName]]} {
+      set order [concat [lreplace $order $index $index] [list $inst]]
+      break
+    }
   }
   return $order
 }
