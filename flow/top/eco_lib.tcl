@@ -1,4 +1,4 @@
-# procedures shared by the top's repair rounds and its delay-cell trim
+# procedures shared by the top's repair rounds and its finish stage
 
 # parasitics extracted from the routed wires
 proc eco_read_spef {base} {
@@ -70,6 +70,23 @@ proc eco_hold_cells {} {
   return [list $count $area]
 }
 
+# delay cells on functional paths under a setup slack at the slow corner
+proc eco_delay_cells_under {slack} {
+  set cells {}
+  set_case_analysis 0 [get_ports {test_mode scan_en}]
+  foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+                      -slack_max $slack] {
+    foreach pin [[$path_end path] pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match sg13g2_dlygate* [get_property $cell ref_name]] && [get_full_name $cell] ni $cells} {
+        lappend cells [get_full_name $cell]
+      }
+    }
+  }
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  return $cells
+}
+
 # cells with their masters and places, nets with their pins
 proc eco_cells {} {
   set cells [dict create]
@@ -90,26 +107,6 @@ proc eco_nets {} {
     dict set nets [$net getName] [lsort $pins]
   }
   return $nets
-}
-
-# worst hold slack in ns through a pin, over the corners, with the scan
-# controls held and free
-proc eco_hold_through {pin} {
-  set worst 1.0
-  foreach held {1 0} {
-    if {$held} {
-      set_case_analysis 0 [get_ports {test_mode scan_en}]
-    }
-    foreach corner {slow typ fast} {
-      foreach path_end [find_timing_paths -path_delay min -through $pin -scenes $corner] {
-        set worst [expr {min($worst, 1e9 * [$path_end slack])}]
-      }
-    }
-    if {$held} {
-      unset_case_analysis [get_ports {test_mode scan_en}]
-    }
-  }
-  return $worst
 }
 
 # Every net whose pins changed or whose cells moved is routed again. The

@@ -7,7 +7,7 @@ set_thread_count 4
 
 set top_dir $::env(TOP_DIR)
 set reports $top_dir/reports
-read_db $top_dir/5_5_trim.odb
+read_db $top_dir/5_4_eco.odb
 kit_refuse_design
 kit_read_liberty {RM_IHPSG13_1P_512x64_c2_bm_bist} [list slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
 set block [ord::get_db_block]
@@ -58,6 +58,8 @@ report_clock_latency -include_internal_latency -digits 3
 report_clock_skew -digits 3
 sta::redirect_file_end
 final_slack "functional mode"
+set delay_cells [eco_delay_cells_under 0.1]
+puts "finish: [llength $delay_cells] delay cells on functional paths under 0.1 ns of setup at the slow corner [lrange $delay_cells 0 4]"
 unset_case_analysis [get_ports {test_mode scan_en}]
 final_slack "scan controls free"
 report_design_area

@@ -20,7 +20,7 @@ top_openroad = env TOP_DIR=$(TOP_DIR) TOP_NETLIST=$(TOP_NETLIST) ENGINE_LEF=$(EN
 top_kit = build/kit/logs/setup.log.sha256 flow/common/kit.tcl flow/common/checks.tcl flow/kit/guard.tcl
 top_logs = $(TOP_DIR)/logs
 
-.PHONY: top-engine-views top-floorplan top-pdn top-place top-timing top-global-route top-placed top-cts top-route top-eco top-trim top-finish
+.PHONY: top-engine-views top-floorplan top-pdn top-place top-timing top-global-route top-placed top-cts top-route top-eco top-finish
 
 top-engine-views:
 	@mkdir -p $(ENGINE_VIEWS)
@@ -98,23 +98,15 @@ top-eco: top-route
 	  $(TOP_DIR)/5_3_eco.odb $(addprefix $(TOP_DIR)/5_3_eco_,slow.spef typ.spef fast.spef) $(eco_inputs) \
 	  -- env ENGINE_LIB_TYP=$(ENGINE_LIB_TYP) ECO_INPUT=5_3_eco ECO_OUTPUT=5_4_eco $(top_openroad) flow/top/eco.tcl
 
-# delay cells left on paths under the setup margin come out of the routed top
-top-trim: top-eco
-	@flow/common/stage.sh top-trim $(top_logs)/5_5_trim.log --out $(TOP_DIR)/5_5_trim.odb \
-	  $(TOP_DIR)/5_4_eco.odb $(addprefix $(TOP_DIR)/5_4_eco_,slow.spef typ.spef fast.spef) \
-	  $(ENGINE_LIB_SLOW) $(ENGINE_LIB_TYP) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
-	  flow/top/trim.tcl flow/top/eco_lib.tcl flow/top/report.tcl flow/top/constraints.tcl \
-	  -- env ENGINE_LIB_TYP=$(ENGINE_LIB_TYP) $(top_openroad) flow/top/trim.tcl
-
 top_gds_lefs = $(abspath build/kit/lef/sg13g2_tech.lef build/kit/lef/sg13g2_stdcell.lef \
   build/kit/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef $(ENGINE_LEF))
 top_gds_files = build/kit/gds/sg13g2_stdcell.gds build/kit/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-top-finish: top-trim
+top-finish: top-eco
 	@flow/common/stage.sh top-final $(top_logs)/6_final.log --out $(TOP_DIR)/6_final.odb --out $(TOP_DIR)/6_final.v \
 	  --out $(TOP_DIR)/6_final.def --out $(TOP_DIR)/6_final.spef \
 	  --out $(TOP_DIR)/6_final_slow.spef --out $(TOP_DIR)/6_final_fast.spef \
-	  $(TOP_DIR)/5_5_trim.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
+	  $(TOP_DIR)/5_4_eco.odb $(ENGINE_LIB_SLOW) $(ENGINE_LIB_FAST) $(top_kit) constraints/kampar_edt.func.sdc \
 	  flow/top/finish.tcl flow/top/report.tcl flow/top/constraints.tcl flow/top/eco_lib.tcl \
 	  -- $(top_openroad) flow/top/finish.tcl
 	@flow/common/stage.sh top-gds $(top_logs)/6_gds.log --out $(TOP_DIR)/6_final.gds \

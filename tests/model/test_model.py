@@ -71,7 +71,9 @@ for name in ["ties", "workload"]:
 with tempfile.TemporaryDirectory() as fresh:
     gen_cases.generate(fresh)
     names = sorted(os.listdir(fresh))
-    committed = sorted(os.listdir(CaseDir)) if os.path.isdir(CaseDir) else []
+    # other generators keep their cases in folders of their own
+    committed = sorted(name for name in os.listdir(CaseDir)
+                       if os.path.isfile(os.path.join(CaseDir, name))) if os.path.isdir(CaseDir) else []
     missing = sorted(set(names) - set(committed))
     extra = sorted(set(committed) - set(names))
     check("case file list", not missing and not extra,

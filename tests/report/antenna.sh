@@ -4,7 +4,7 @@ cd "$(dirname "$0")/../.."
 
 out=build/report/antenna_test
 database=${ANTENNA_DB:-build/kampar_edt/6_final.odb}
-release=tests/cases/antenna_release_1_2.lyrdb
+release=tests/cases/antenna/release_1_2.lyrdb
 kit_deck=${PDK_ROOT:-}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
 passed=0
 failed=0
