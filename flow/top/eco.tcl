@@ -298,9 +298,11 @@ proc eco_split {driver loads} {
 }
 
 # A driver at a limit takes a stronger size of its cell. With buffering, one
-# over a limit that has no such size, such as sg13g2_o21ai_1 or a macro
-# output, gets an sg13g2_buf_4 beside it to drive the net, and fanout over
-# 8 is split. Returns the count of changes.
+# within 5% of a limit that has no such size, such as sg13g2_o21ai_1 or a
+# macro output, gets an sg13g2_buf_4 beside it to drive the net, and fanout
+# over 8 is split. Buffered only when over the limit, a buffer macro output
+# read 64.0 fF in the flow and 64.05 fF at sign-off against 64 (top-20).
+# Returns the count of changes.
 proc eco_repair_drivers {buffering} {
   set changes 0
   dict for {driver over} [eco_limited_drivers] {
@@ -310,7 +312,7 @@ proc eco_repair_drivers {buffering} {
       puts "eco: [get_full_name $cell] from [get_property $cell ref_name] to [get_name $stronger]"
       replace_cell $cell $stronger
       incr changes
-    } elseif {$buffering && $over} {
+    } elseif {$buffering} {
       lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
       set name ${::prefix}_drive_[incr ::drive_count]
       insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $driver] -buffer_name $name \
