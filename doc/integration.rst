@@ -643,18 +643,21 @@ These items stand against release 1.2 as built in 2026-12-24-release-4.
 
 * The top's setup margin at sign-off is 21 ps, on the input path from
   ``dist_ready`` to ``u_output_packer.credits[2]``; the distance stream's
-  3.8 ns budget outside the block must be kept. The flow's own timing reads
-  the same path at +0.132 ns, and the difference between the two timings has
-  not been traced.
+  3.8 ns budget outside the block must be kept. The flow's own timing read
+  the same path at +0.132 ns because it chose the register that the port
+  budgets count from before reading the wires, 0.11 ns off sign-off's
+  (2026-12-24-probe-2). Sign-off's figure is the one to use.
 * The widest ``clk`` port register is 12 ps inside the 0.5 ns bound.
-* The top's second repair round still puts hold delay cells on functional
-  paths when it repairs hold with the scan controls free. The trim stage
-  after the rounds takes such a cell out where hold allows (``hold14120`` in
-  2026-12-24-top-16); the repair that adds it is unchanged.
-* Under a stricter reading of the kit's antenna deck, in which only a diode
-  protects a gate, three gate inputs of release 1.1's top read cumulative
-  ratios of 200.1 to 205.1 against 200: an or4 input on
-  ``u_tile_buffer.packer_returned[3]``, ``A_DIN[14]`` of ``u_bank1_even``
-  and ``bist_din[14]`` of ``u_engine1`` (2026-12-23-probe-1). The kit's deck
-  and the router's check pass them. The stricter reading has not been run on
-  release 1.2.
+* In release 1.2's flow the second repair round put a hold delay cell on a
+  functional path (``hold14120`` in 2026-12-24-top-16), and the trim stage
+  after the rounds took it out. It came from the functional hold pass, whose
+  setup guard compares the design's worst slack before and after each cell:
+  with the worst at -0.012 ns on an output path that the early reference
+  register read 0.11 ns harsh, the cell passed (2026-12-24-probe-2).
+* Under a stricter reading of the kit's antenna deck, in which a layer's
+  ratio counts until more than 0.16 um2 of diffusion joins the net, two gate
+  inputs of release 1.2's top read cumulative ratios of 200.42 and 200.00
+  against 200: ``_07552_/A1`` (o21ai, Metal3) and the delay cell
+  ``pin_hold_2613338/A`` on ``u_bank_arbiter.gen_queue[1].u_write_queue.ready``
+  (Metal2), 2026-12-24-probe-2. The kit's deck and the router's check pass
+  them. Release 1.1's top had three such inputs (2026-12-23-probe-1).

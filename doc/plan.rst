@@ -484,8 +484,13 @@ partition build loop            three groups clocked late for useful skew, set i
 top registers                   leaves of the top's tree, as in the partition
 top clock gates                 hung one level up for each 0.14 ns by which their
                                 registers come after the mean of all registers
-top port registers              within 0.35 ns of their own mean; an earlier leaf
-                                gets buffers in front of its registers
+top port registers              planned at the mean of all the top's registers of
+                                their clock less 0.05 ns; a leaf with one more
+                                than 0.20 ns ahead gets a chain of buffers in
+                                front of its registers, at the clock tree and
+                                again in each repair round after routing
+top scan chain ends             a flop without a clock gate, since a chain's last
+                                flop is a port register in functional mode
 buffer macros                   on a leaf of the read-data clock gate nearest to
                                 them, so a macro is clocked with the registers that
                                 take its read data
@@ -520,6 +525,74 @@ without balancing that delay, because balancing it put the top's read-data
 registers 4.8 ns after the partitions' clock pins and failed the read return
 (run top-4). The partitions' registers are then clocked after the top's, the
 direction that the read return needs.
+
+Planned latencies of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock-tree stage finds each group by query and sets its latency against
+the mean arrival of all the top's registers of ``clk``, each read midway
+between its early and late edge, as sign-off reads it. The repair rounds after
+routing check the port registers again on the extracted wires.
+
+=============================== ============================= ==========================================
+Group                           Planned arrival               Reason
+=============================== ============================= ==========================================
+port registers, every interface the mean less 0.05 ns;        sign-off counts the port budgets and the
+                                a leaf more than 0.20 ns      port skew from the mean; the output packer
+                                ahead gets buffers            takes ``dist_ready`` and launches the
+                                                              distance stream, and at the mean its input
+                                                              paths gain what its outputs, with over
+                                                              1 ns of setup, lose
+scan chain ends                 a flop without a clock gate   the last flop times to ``scan_out`` in
+                                                              functional mode
+buffer macros                   their read-data gate's net,   the read's 6.4 ns clock to output
+                                a gate's tree ahead of the
+                                read-data registers
+read-data registers             behind their eight gates,     the read broadcast into the partitions
+                                after the buffer macros
+partition registers             their own trees after the     the read return; balancing them failed
+                                partitions' clock pins        in top-4
+gated registers                 gate one level up for each    a gate's own tree comes about 0.5 ns late
+                                0.14 ns late, where the net
+                                above has room
+``axi_clk`` registers           the mean of the ``clk``       crossings see the clocks as at the pins
+                                registers
+other ungated registers         not planned                   as the builder leaves them
+=============================== ============================= ==========================================
+
+Measured on the top's build 2026-12-24-top-21 (``make report-clock-groups``,
+sign-off's extraction, functional mode), as offsets from the mean of the
+``clk`` registers (2.739 ns slow, 1.718 ns typical, 1.146 ns fast):
+
+========================== ====== ========================== ===================
+Group                      Count  Slow, min / mean / max      Fast, min / max
+========================== ====== ========================== ===================
+edge stream ports          74     -0.186 / -0.148 / -0.077    -0.097 / -0.049
+distance stream ports      118    -0.172 / -0.022 / +0.078    -0.083 / +0.038
+macro BIST ports           156    -0.194 / -0.032 / +0.215    -0.105 / +0.055
+scan ports                 5      -0.141 / +0.041 / +0.212    -0.062 / +0.128
+tile buffer read data      512    -0.181 / +0.070 / +0.502    -0.103 / +0.239
+tile buffer, other         64     -0.771 / -0.667 / -0.613
+bank arbiter queues        1286   -0.840 / +0.043 / +0.477
+bank arbiter, other        224    -0.732 / -0.054 / +0.477
+sequencer                  33     -0.819 / -0.448 / -0.061
+output packer, non-port    349    -0.786 / +0.027 / +0.160
+ingest, non-port           11     -0.273 / -0.232 / -0.137
+BIST port, non-port        18     -0.763 / -0.563 / -0.163
+every ``clk`` register     2852   -0.840 / 0 / +0.502          -0.370 / +0.239
+``axi_clk`` registers      104    -0.008 / 0 / +0.007          -0.008 / +0.006
+========================== ====== ========================== ===================
+
+Every port register lies within 0.215 ns of the mean at the slow corner,
+0.155 ns at the typical and 0.128 ns at the fast one. The spread of the
+``clk`` registers is 1.342 ns at the slow corner (1.433 ns in release 1.2, in
+the same reading). What is left of it is not planned: the ungated control
+registers of the tile buffer, sequencer and BIST port stand 0.4 to 0.8 ns
+before the mean, and the gated trees of read-data gates 5 to 7 and write
+queues 2 and 3 up to 0.50 ns after it. Hanging those gates higher
+(2026-12-24-top-18) cut the spread to 1.335 ns but moved the read-data
+registers away from the partitions and cost 111 more hold cells, so it is
+not done.
 
 Measured clock arrival
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -85,4 +85,9 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                                                                                                         registers at the mean
 2026-12-24-top-18              kampar_edt     GDS             +0.107     0         +0.079 0          0     see record   ``ef27375`` with gates hung
                                                                                                                         higher, not kept
+2026-12-24-top-19              kampar_edt     GDS             +0.150     0         +0.081 0          0     see record   ``b6c4d2d``, chains end on
+                                                                                                                        ungated flops
+2026-12-24-top-20              kampar_edt     sign-off run,   +0.151     0         +0.081 0          0     see record   ``032821a``, no trim stage
+                                              electrical
+                                              fails
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
