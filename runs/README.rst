@@ -90,4 +90,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
 2026-12-24-top-20              kampar_edt     sign-off run,   +0.151     0         +0.081 0          0     see record   ``032821a``, no trim stage
                                               electrical
                                               fails
+2026-12-24-top-21              kampar_edt     SIGNOFF PASS,   +0.157     0         +0.081 0          0     see record   ``fe7e9ae``, near-limit drivers
+                                              goals met                                                                 buffered, top record
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

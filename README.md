@@ -96,7 +96,62 @@ flat timing across the levels; scan shift through every chain of both routed
 databases; the hand-off views of release 1.2.
 
 Open: nothing is pending in `signoff/pending`. The weaknesses below are not
-mended. The top's setup margin at sign-off is 21 ps, on an input path.
+mended in release 1.2. The top's setup margin at sign-off is 21 ps, on an
+input path.
+
+### Toward release 1.3
+
+Release 1.3 recovers the top's margin at its causes; its flow is committed
+but no `make release` has run on it yet, so release 1.2 stays the signed-off
+release and there is no `v1.3` tag. The partition, its views and the
+testbench are those of release 1.2.
+
+- Timing setup (probe-2): the top's flow read the SDC before the wires, so
+  its port budgets counted from a register 0.11 ns off sign-off's. Every top
+  stage after the tree now reads the parasitics first (`ef27375`), and the
+  flow's final timing matches sign-off within 0.0088 ns over the worst 50
+  endpoints of each mode (top-21, `make report-correlation`). The partition's
+  flow, frozen at release 1.2, matches within 0.0003 ns.
+- Port registers are planned at the mean of all the top's registers of
+  their clock, as sign-off measures them, and every scan chain ends on a flop
+  without a clock gate (`ef27375`, `b6c4d2d`).
+- Hold is repaired in functional and then in shift mode, never with the scan
+  controls free. No shift-mode cell was needed, and the trim stage, which
+  found no delay cell on a functional path in top-17 and top-19, is gone
+  (`032821a`).
+- A diode is put beside each gate input that the router's report places at
+  a cumulative antenna ratio of 180 or more before a large diffusion joins;
+  the stricter reading of the kit's deck finds no gate input over 200 on
+  top-17's, top-19's and top-21's GDS (`make report-antenna`).
+- Three new reports: flow against sign-off, clock arrival by group with this
+  release's 0.40 ns goal for port registers, and the stricter antenna reading.
+- The top's configuration carries setup and hold goals of +0.10 and +0.03 ns.
+
+The top's build of the current flow (`fe7e9ae`) is run 2026-12-24-top-21,
+built on release 1.2's partition views and signed off at the top with
+`signoff run --record`. Against release 1.2:
+
+| Figure | Release 1.2 (release-4) | top-21 | Goal |
+|---|---|---|---|
+| Top setup slack, slow, functional, sign-off | +0.021 ns | +0.157 ns | +0.10 ns |
+| Top setup slack, same, flow's final timing | +0.122 ns (+0.132 ns on the sign-off worst path) | +0.157 ns | |
+| Top hold slack, worst corner and mode, sign-off | +0.037 ns (fast) | +0.081 ns (fast) | +0.03 ns |
+| Largest flow-to-sign-off difference, worst 50 endpoints | 0.111 ns | 0.0088 ns | 0.02 ns |
+| Widest `clk` port register from the mean, slow / typical / fast | 0.488 / 0.326 / 0.223 ns | 0.215 / 0.155 / 0.128 ns | 0.40 ns |
+| Widest `axi_clk` port register, slow | 0.008 ns | 0.007 ns | 0.40 ns |
+| Spread of the top's `clk` registers, slow (sign-off's reading) | 1.433 ns | 1.342 ns | |
+| Hold cells (count, area) | 444, 7,067 um2 | 553, 8,862 um2 | |
+| Delay cells on functional paths under 0.1 ns of setup | 1 before the trim | 0 | 0 |
+| Gate inputs over 200, stricter antenna reading | 2 (worst 200.42) | 0 | 0 |
+| Diodes in the top | 218 | 239 | |
+| Top's own cells, cell area | 19,199, 358,226 um2 | 19,444, 362,564 um2 | |
+| Whole block power (workload) | 75.53 mW | 76.41 mW | |
+| Top's `signoff run` | SIGNOFF PASS, 31 checks, release bars | SIGNOFF PASS, 29 checks with the goals, not at the release bars | SIGNOFF PASS at the release bars |
+
+What is left for release 1.3 is its `make release` from a clean checkout,
+which rebuilds the partition, runs both sign-offs at the release bars and the
+project's reports, and writes the hand-off; the top's rows of
+`runs/signoff.csv` are top-21's, so that run can start at once.
 
 The hand-off views (`build/handoff` of release-4, not committed): GDS,
 LEF, Liberty per corner, scan-inserted netlists, SPEF per corner and SDC per
@@ -160,29 +215,39 @@ survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- The top's second repair round still puts hold delay cells on functional
-  paths when it repairs hold with the scan controls free: in top-15 it put
-  `hold14120` (0.72 ns) after `u_tile_buffer.packer_returned[6]`, and the
-  output packer missed setup by 0.010 ns. The trim stage after the rounds
-  (`flow/top/trim.tcl`, top-16) takes such a cell out of the routed top when
-  each corner's hold slack through it, less its delay, keeps 0.08 ns; the
-  repair that adds it is unchanged. The trim's figure leaves out the change
-  of wire on the merged net (0.137 ns read before and after the removal in
-  top-16).
-- Sign-off's worst setup path of the top is an input path, `dist_ready` to
-  `u_output_packer.credits[2]`, at +0.021 ns (top-16). The flow's own timing
-  of the same routed top reads +0.132 ns on that path (its input delay counts
-  from the register clocked at the mean, 2.778 ns); the 0.11 ns between the
-  two timings has not been traced.
+- Release 1.2's top signs off at +0.021 ns of setup on an input path
+  (`dist_ready` to `u_output_packer.credits[2]`), and its second repair
+  round put a hold delay cell on a functional path (`hold14120`), which the
+  trim stage took out. Both came from the flow reading the SDC before the
+  wires, which put its port budgets 0.11 ns off sign-off's and, with the
+  worst slack already under the margin, let the hold repair's setup guard
+  pass the cell (probe-2). The flow of `fe7e9ae` is mended (top-21); release
+  1.2's databases are not.
+- The flow's sessions hold slow, typical and fast together and so use one
+  reference register for the port budgets at every corner, where sign-off
+  picks one for each. At the fast corner that register can sit 0.016 ns from
+  the mean (release 1.2), so the flow's hold on port paths can read up to that
+  much off sign-off's (0.0076 ns in top-21).
+- The first repair round after routing still puts about 25 leaves of port
+  registers later (top-19, top-21): the clock tree plans them on the placement
+  estimate, and the routed clock comes out about 0.2 ns shorter at the mean
+  and more so on those leaves. The hold that this moves costs 57 delay cells
+  at partition inputs, and top-21 has 553 hold cells against release 1.2's
+  444.
+- Part of the spread of the top's own registers is not planned: the tile
+  buffer's, sequencer's and BIST port's ungated control registers stand 0.4 to
+  0.8 ns before the mean, and the gated trees of read-data gates 5 to 7 and
+  write queues 2 and 3 up to 0.5 ns after it (top-21, plan, Planned latencies
+  of the top).
 - The partition's clock-tree and global-route repairs leave rebuffers in
   chains (137 of 291 in attempt 1 of engine-22, four in a row on its worst
   path). The placement stage removes them; the later stages do not.
 - The partition's `clk` pin keeps its place from the west corner, 7.44 um
   east of the middle of the smaller port edge, where the plan puts it at the
   middle (within the 2% that the floorplan check allows).
-- The widest `clk` port register of the top is clocked 0.493 ns ahead of
-  the mean against the 0.5 ns bound (`u_output_packer.credits[1]`, slow
-  corner, release-2).
+- The widest `clk` port register of release 1.2's top is clocked 0.488 ns
+  ahead of the mean against the 0.5 ns bound (`u_output_packer.read_index[0]`,
+  slow corner, release-4); 0.215 ns in top-21.
 - The partition's global-route estimate reads worse than its extraction. The
   comparison of engine-12 found the same mean wire delay and the difference in
   the slew of a few long nets of repair buffers (engine-11 record); it is
@@ -203,19 +268,16 @@ Known weaknesses, found in the runs and not yet mended:
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
 - The extra partition bench does not count at a release run.
-- The top's antenna repair splits the loads around a pin still over the rule
-  behind a buffer. Where the pin is the only load near it, the split only moves
-  the end of the long wire to the new buffer's input; top-13 converged after
-  three such splits, but a diode at the pin or a buffer midway along the wire
-  would be the sound repair (top-13 record).
-- Three gate inputs of release 1.1's top read cumulative antenna ratios of
-  200.1 to 205.1 against the rule's 200 under a stricter reading of the kit's
-  antenna deck, in which only a diode protects a gate (2026-12-23-probe-1, and
-  the same on the GDS of release-2): an or4 input on
-  `u_tile_buffer.packer_returned[3]`, `A_DIN[14]` of `u_bank1_even` and
-  `bist_din[14]` of `u_engine1`. The kit's deck, which sign-off runs, and the
-  router's check pass them; no diode was added. The stricter reading has not
-  been run on release 1.2.
+- Under a stricter reading of the kit's antenna deck, in which a layer's
+  ratio counts until more than 0.16 um2 of diffusion joins the net, release
+  1.2's top has two gate inputs at 200.42 and 200.00 against 200 (probe-2),
+  and release 1.1's had three (probe-1). The kit's deck, which sign-off runs,
+  and the router's check pass them. From `ef27375` the repair rounds put a
+  diode beside each gate input that the router's report places at 180 or more
+  in that reading, and beside a pin over the router's rule with no other load
+  near it; top-17, top-19 and top-21 have none over 200.
+- The stricter reading (`make report-antenna`) lists only gate inputs at or
+  over the rule, so a clean run gives no worst ratio.
 
 ## Layout
 
@@ -253,8 +315,8 @@ prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
 partition's placement with the scan-shift simulation. On a clean clone of
-`86e6e6f` with an empty home it ended `ci: 12 passed, 0 failed` after 21
-minutes, beside the partition's flow of a release run.
+`032821a` with an empty home it ended `ci: 12 passed, 0 failed` after about 24
+minutes, beside the top's flow of run top-20.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
@@ -271,7 +333,7 @@ release (2026-12-24-release-3, 2026-12-24-top-16). Its parts:
 |---|---|
 | `make views-engine` | partition to GDS (`build/kampar_engine/6_final.gds`), abstract and one timing view per corner |
 | `make top-finish` | top to GDS (`build/kampar_edt/6_final.gds`) on a copy of the partition's views |
-| `make report` | flat timing, clock arrival, utilization, IR drop summed over the levels, channels, latency and window time on the RTL and the routed netlists, scan shift through every chain of both routed databases, in `build/report` |
+| `make report` | flat timing, clock arrival, clock arrival of the top's registers by group with the port registers held to 0.40 ns of the mean, the flow's final timing against sign-off's endpoint by endpoint, utilization, IR drop summed over the levels, channels, latency and window time on the RTL and the routed netlists, scan shift through every chain of both routed databases, and the stricter antenna reading of the top's GDS (about 11 minutes), in `build/report` |
 | `make test-report` | each own report fed a bad input, expecting its failure |
 | `make handoff` | `build/handoff`: GDS, LEF, Liberty per corner, netlists, SPEF and SDC of both levels, with `MANIFEST.sha256` |
 | `make pictures` | the layout pictures in `doc/images` |
