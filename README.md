@@ -315,8 +315,8 @@ prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
 partition's placement with the scan-shift simulation. On a clean clone of
-`032821a` with an empty home it ended `ci: 12 passed, 0 failed` after about 24
-minutes, beside the top's flow of run top-20.
+`f8705c2` with an empty home it ended `ci: 12 passed, 0 failed` after 20
+minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
