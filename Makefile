@@ -162,7 +162,7 @@ function-engine:
 function-top:
 	signoff run signoff/kampar_edt.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff/kampar_edt.function
 
-ci: test-model test-kit test-latency test-xprop prove-engine function-engine function-top gpl-engine check-targets-engine \
+ci: test-model test-kit test-latency test-xprop test-reset-crossing prove-engine function-engine function-top gpl-engine check-targets-engine \
     early-engine early-top test-scan-engine
 
 # clk to axi_clk paths of the placed top, with the port skew in the uncertainty
@@ -176,10 +176,10 @@ report-interclock: top-place
 clean-engine:
 	rm -rf $(ENGINE)
 
-# both levels to GDS, their sign-off runs, the project's reports and the
-# hand-off views; every step runs, and the target fails if any step failed.
-# The partition's sign-off runs beside the top's flow, which reads only its
-# views.
+# both levels to GDS, their sign-off runs, the hand-off views and the
+# project's reports, which read the hand-off; every step runs, and the target
+# fails if any step failed. The partition's sign-off runs beside the top's
+# flow, which reads only its views.
 SIGNOFF_FLAGS ?=
 
 signoff:
@@ -192,8 +192,8 @@ signoff:
 	wait $$engine || status=1; \
 	cat build/signoff/kampar_engine.log; \
 	signoff run signoff/kampar_edt.toml -j 8 $(SIGNOFF_FLAGS) --out build/signoff/kampar_edt || status=1; \
-	$(MAKE) --no-print-directory report || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory report || status=1; \
 	exit $$status
 
 # the same, with the release bars: nothing may be open
@@ -205,6 +205,7 @@ release:
 -include flow/report/clock_groups.mk
 -include flow/report/correlation.mk
 -include flow/report/antenna.mk
+-include flow/report/handoff_sdc.mk
 -include flow/handoff/handoff.mk
 -include flow/check/targets.mk
 -include tests/sim.mk

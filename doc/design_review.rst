@@ -84,11 +84,14 @@ below is part of the Kampar-EDT plan.
        cleared status flops under an ``axi_clk`` capture in the same way, and
        sign-off does not see reset crossings.
      - high
-     - Flops read in the other domain are reset from their own domain's
-       synchronized reset, and each domain sees the other's reset state through
-       such a flop. The plan states what each reset alone does.
+     - Flops read in the other domain take their own domain's synchronized
+       reset synchronously, and each domain reads the other's reset state from
+       the other synchronizer's second flop and a flop behind it. The plan states what each reset
+       alone does.
      - ``reset_core``, ``reset_axi`` and ``reset_both`` runs (mid-traffic, at
-       minimum length, from a random state, access in the first cycle after)
+       minimum length, from a random state, access in the first cycle after),
+       the reset crossing check (``make test-reset-crossing``: no flop with an
+       asynchronous clear is read in the other domain)
    * - R8
      - A one-cycle core event on a ``clk`` edge that is not an ``axi_clk`` edge
        is gone at the next ``axi_clk`` edge, so half of such events are lost. A
@@ -130,7 +133,8 @@ below is part of the Kampar-EDT plan.
      - Both resets are synchronized in assertion and release. Two flops
        without asynchronous clear drive every reset of their domain.
      - ``reset_core``, ``reset_axi`` and ``reset_both`` runs with a reset in
-       each cycle of a transfer between the clocks, recovery and removal timing
+       each cycle of a transfer between the clocks, the reset crossing check
+       (``make test-reset-crossing``)
    * - R12
      - A core reset alone cleared the core's previous-value flop of an AXI
        command toggle left at 1, which replayed an old command after release.

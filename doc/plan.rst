@@ -685,10 +685,16 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` are each synchronized in their own domain by a
 ``kampar_reset_sync``, two flops without asynchronous clear. The second flop
-drives every reset of the domain, so assertion and release both reach every
-flop of the domain, crossing flops included, on one clock edge. The reset net
-changes only on a clock edge, so recovery and removal are timed like any other
-path. The partitions receive the synchronized core reset. The block leaves reset
+drives every reset of the domain, so assertion and release both start on one
+clock edge, and recovery and removal at the asynchronous clears are timed like
+any other path. The path from a clear pin through its flop is not timed, so no
+flop with an asynchronous clear is read by the other domain. Those flops
+(``ctrl_enable``, the sequencer's phase and window event, and a copy of
+``bist_ready``) take the reset synchronously, one edge after the others, and
+each domain reads the other's reset state (``axi_alive`` and ``core_alive``)
+as the AND of the other synchronizer's second flop and a flop behind it, low
+from just after edge t + 1 to just after edge r + 2. ``make test-reset-crossing`` checks
+the RTL for such flops. The partitions receive the synchronized core reset. The block leaves reset
 two cycles of its own clock after the pin is released. In ``test_mode`` the
 synchronizers are bypassed and both resets come straight from their pins.
 

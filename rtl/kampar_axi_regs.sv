@@ -48,14 +48,15 @@ module kampar_axi_regs
   logic [15:0] window_count;
   logic [1:0] error_flags;
 
-  // own reset state, seen by the core
-  always_ff @(posedge axi_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      axi_alive <= 1'b0;
-    end else begin
-      axi_alive <= 1'b1;
-    end
+  // own reset state for the core, from flops without asynchronous clear. it
+  // falls with the synchronized reset and rises one edge after its release.
+  logic released;
+
+  always_ff @(posedge axi_clk) begin
+    released <= rst_n;
   end
+
+  assign axi_alive = rst_n && released;
 
   // window event from the core
   // the previous value has no reset, so it follows the toggle through either reset and
@@ -129,16 +130,22 @@ module kampar_axi_regs
   assign error_clear_write = write_go && (write_index == ErrorIndex) && write_strobe[0];
   assign error_clear = error_clear_write ? write_data[1:0] : 2'b00;
 
-  always_ff @(posedge axi_clk or negedge rst_n) begin
+  // the core reads ctrl_enable, so its reset is synchronous and it changes
+  // only on a clock edge
+  always_ff @(posedge axi_clk) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b1;
+    end else if (write_go && (write_index == CtrlIndex) && write_strobe[0]) begin
+      ctrl_enable <= write_data[0];
+    end
+  end
+
+  always_ff @(posedge axi_clk or negedge rst_n) begin
+    if (!rst_n) begin
       window_cycles <= '0;
       window_count <= '0;
       error_flags <= '0;
     end else begin
-      if (write_go && (write_index == CtrlIndex) && write_strobe[0]) begin
-        ctrl_enable <= write_data[0];
-      end
       if (event_fire) begin
         window_cycles <= event_cycles;
         window_count <= window_count + 16'd1;

@@ -8,6 +8,7 @@ module kampar_bist_port
   // macro bist port
   input  logic                                 bist_en,
   output logic                                 bist_ready,
+  output logic                                 status_ready,
   input  logic                                 bist_valid,
   input  logic [4:0]                           bist_sel,
   input  logic [BufferAddrBits-1:0]            bist_addr,
@@ -68,6 +69,16 @@ module kampar_bist_port
       bist_request <= bist_en;
       bist_ready <= ready_next;
       engine_bist_en <= ready_next || bist_ready || (|access_stage);
+    end
+  end
+
+  // copy of bist_ready for the axi domain, with a synchronous reset so that
+  // it changes only on a clock edge
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_ready <= 1'b0;
+    end else begin
+      status_ready <= ready_next;
     end
   end
 

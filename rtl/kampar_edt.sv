@@ -115,6 +115,7 @@ module kampar_edt
 
   // bist, packer and buffer
   logic bist_request;
+  logic bist_status_ready;
   logic bist_buffer_valid;
   logic [2:0] bist_buffer_macro;
   logic [BufferAddrBits-1:0] bist_buffer_addr;
@@ -264,6 +265,7 @@ module kampar_edt
     .scan_en(scan_en),
     .bist_en(bist_en),
     .bist_ready(bist_ready),
+    .status_ready(bist_status_ready),
     .bist_valid(bist_valid),
     .bist_sel(bist_sel),
     .bist_addr(bist_addr),
@@ -313,7 +315,7 @@ module kampar_edt
     .s_axi_rresp(s_axi_rresp),
     .core_alive(core_alive),
     .core_phase(phase),
-    .core_bist_ready(bist_ready),
+    .core_bist_ready(bist_status_ready),
     .event_toggle(event_toggle),
     .event_cycles(event_cycles),
     .event_errors(event_errors),

@@ -53,12 +53,21 @@ module kampar_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enable_hold <= 1'b1;
-      core_alive <= 1'b0;
     end else begin
       enable_hold <= enable_level;
-      core_alive <= 1'b1;
     end
   end
+
+  // own reset state for the axi domain, from flops without asynchronous
+  // clear. it falls with the synchronized reset and rises one edge after its
+  // release.
+  logic released;
+
+  always_ff @(posedge clk) begin
+    released <= rst_n;
+  end
+
+  assign core_alive = rst_n && released;
 
   assign start_allowed = (phase == PhaseIdle) && enable_level && !bist_request && !bist_ready;
   assign window_idle = (phase == PhaseIdle) && !loading && !edge_ready && !window_start;
@@ -66,7 +75,8 @@ module kampar_sequencer
   // a pass ends when every engine has reported and the write queues are empty
   assign pass_finished = (&done_seen) && write_idle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the axi domain reads the phase, so this reset is synchronous
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= PhaseIdle;
       seq_start <= 1'b0;
@@ -133,8 +143,9 @@ module kampar_sequencer
     end
   end
 
-  // window event, a toggle with its data held until the next window ends
-  always_ff @(posedge clk or negedge rst_n) begin
+  // window event, a toggle with its data held until the next window ends.
+  // the axi domain reads it, so this reset is synchronous
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       event_toggle <= 1'b0;
       event_cycles <= '0;

@@ -1,4 +1,4 @@
-.PHONY: test-scan-engine test-scan-top test-latency-gate test-xprop prove-engine
+.PHONY: test-scan-engine test-scan-top test-latency-gate test-xprop test-reset-crossing prove-engine
 
 # scan shift through every chain, on the placed netlists
 test-scan-engine: place-engine
@@ -15,6 +15,11 @@ test-latency-gate:
 # no unknown control output after reset, on the rtl
 test-xprop:
 	tests/xprop/run.sh
+
+# no flop with an asynchronous clear is read by the other clock domain, on
+# the rtl
+test-reset-crossing: kit
+	tests/reset/run.sh
 
 # a hold never finds the build's spare beside a free slot, and neither stale
 # divider results nor the contents of free slots change an output of the build

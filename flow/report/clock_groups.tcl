@@ -118,15 +118,15 @@ set units {
   arbiter_queues {bank arbiter queues} {u_bank_arbiter.gen_queue} {}
   bank_arbiter {bank arbiter, other} {u_bank_arbiter.} {}
   sequencer {sequencer} {u_sequencer.} {start_allowed window_idle seq_start seq_pass row_pass drain_start phase
-    core_alive event_toggle event_cycles event_errors}
+    event_toggle event_cycles event_errors}
   output_packer {output packer} {u_output_packer.} {drain_end packer_read_valid packer_read_addr dist_valid
     dist_data dist_last}
   ingest {ingest} {u_ingest.} {edge_ready loading window_start load_done last_early last_missing ingest_valid
     ingest_bank ingest_addr ingest_even_data ingest_odd_data}
-  bist_port {BIST port} {u_bist_port.} {bist_ready bist_dout_valid bist_dout bist_request bist_buffer_valid
+  bist_port {BIST port} {u_bist_port.} {bist_ready bist_status_ready bist_dout_valid bist_dout bist_request bist_buffer_valid
     bist_buffer_macro bist_buffer_addr bist_buffer_write bist_buffer_data engine_bist_en engine_bist_valid
     engine_bist_sel engine_bist_addr engine_bist_wen engine_bist_din}
-  axi_regs {AXI4-Lite registers} {u_axi_regs.} {s_axi_* ctrl_enable axi_alive}
+  axi_regs {AXI4-Lite registers} {u_axi_regs.} {s_axi_* ctrl_enable}
   reset_sync {reset synchronizers} {u_core_reset_sync. u_axi_reset_sync.} {}
 }
 
