@@ -264,39 +264,17 @@ gives them by group in "Measured clock arrival".
 Resets
 ------
 
-``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins. Each
-is synchronized in its own domain by ``kampar_reset_sync``, two flip-flops
-without asynchronous clear, whose second stage drives every reset of the
-domain. A pin first sampled low at edge t puts its domain into reset just after
-edge t + 1, and a pin first sampled high at edge r releases it just after edge
-r + 1. Both clocks must run while either reset is asserted.
+``rst_n`` and ``axi_rst_n`` are active low and asynchronous at the pins, and
+both clocks must run while either is asserted. Their minimum lengths (4
+cycles of their own clock, 33.9 ns and 67.8 ns), the edges at which each
+domain enters and leaves reset, and what each reset alone does are given in
+the Kampar-EDT interface, "Clocks and resets". The macros are never reset.
 
-============= ============ ================================= ======================================
-Reset         Domain       Minimum length                    Outcome
-============= ============ ================================= ======================================
-``rst_n``     ``clk``      4 ``clk`` cycles (33.9 ns)        The window in progress is abandoned
-                                                             and not counted. Both streams, the
-                                                             BIST port and every engine return to
-                                                             idle, and buffer contents are
-                                                             undefined. AXI registers keep their
-                                                             values, ``STATUS.CORE_RESET`` reads 1
-                                                             and AXI accesses continue.
-``axi_rst_n`` ``axi_clk``  4 ``axi_clk`` cycles (67.8 ns)    AXI registers return to their reset
-                                                             values and a transfer in progress is
-                                                             lost. The window in progress
-                                                             completes, and its event is recorded
-                                                             only if it falls after the AXI domain
-                                                             has left reset. ``bist_ready`` falls.
-both                                                         Every state above returns to reset.
-============= ============ ================================= ======================================
-
-The minimum length allows for a first sample lost to metastability and still
-gives the domain three edges of reset, which clear every pipeline valid, skid
-entry and FIFO pointer. The macros are never reset. Neither reset alone issues
-a command or an event. No port accepts a transfer while the logic behind it is
-in reset, and every port accepts one at the first edge at which its ready is
-sampled high afterwards. The full rules are in the Kampar-EDT interface,
-"Clocks and resets".
+Inside the block each reset is synchronized in its own domain by
+``kampar_reset_sync``, whose second stage drives every reset of the domain.
+No flip-flop with an asynchronous clear is read in the other domain, so every
+path between ``clk`` and ``axi_clk`` is timed by sign-off as a synchronous
+path. ``make test-reset-crossing`` checks the RTL for such flip-flops.
 
 The functional constraints bound the wire from each reset pin to the first
 synchronizer stage to half a core period (``set_max_delay 4.235
@@ -441,31 +419,12 @@ BIST port
 
 The macro BIST port reaches every buffer macro and every port of every stack
 macro through their functional pins, and owns the macros only between
-windows. The chip raises ``bist_en`` to request them. The sequencer then
-starts no new window, and ``bist_ready`` rises once the current window has
-drained and both resets are released. While ``bist_ready`` is high,
-``edge_ready`` stays low. An access is accepted at an edge where ``bist_valid``
-and ``bist_ready`` are both high, at most one a cycle, and accesses presented
-while ``bist_ready`` is low are ignored.
-
-================ ==================================================================
-``bist_sel``     Target
-================ ==================================================================
-0 to 7           buffer macro ``2 bank + parity``, 64 bits, ``bist_addr[8:0]``
-16 to 31         engine ``bist_sel[3:2]``, stack macro ``bist_sel[1]``, port A or
-                 B by ``bist_sel[0]``, 32 bits, ``bist_addr[7:0]``
-8 to 15          no macro, a write is dropped and a read returns 0
-================ ==================================================================
-
-A read accepted at edge t returns its data on ``bist_dout`` with
-``bist_dout_valid`` at edge t + 5, for one cycle. A write takes effect before
-any access accepted later, and accesses may follow on consecutive edges.
-``bist_ready`` falls within two cycles of ``bist_en`` falling or of either
-domain entering reset. The protocol is specified in the Kampar-EDT interface,
-"BIST port". The ``bist`` run of the top's testbench writes and reads every
-macro port and passed in 2026-12-23-signoff-1 on the RTL and on the
-synthesized and routed netlists, and on the RTL of commit ``3d86f45`` in
-2026-12-24-rtl-3.
+windows. The chip raises ``bist_en`` to request them and accesses them while
+``bist_ready`` is high. The protocol, the ``bist_sel`` map and the read
+latency are specified in the Kampar-EDT interface, "BIST port". The ``bist``
+run of the top's testbench writes and reads every macro port and passed in
+2026-12-23-signoff-1 on the RTL and on the synthesized and routed netlists,
+and on the RTL of commit ``3d86f45`` in 2026-12-24-rtl-3.
 
 Power
 -----

@@ -100,9 +100,14 @@ sets ``ERROR.LAST_EARLY``, low on the 2048th sets ``ERROR.LAST_MISSING``. The
 window is processed normally in both cases.
 
 ``edge_ready`` is driven by a flip-flop. It is high only while the window is
-loading, and is low during a core reset, during the other phases, while
-``bist_ready`` is high and while the block is disabled. A window starts at the
-edge that accepts its first beat and then always runs to the end of its drain.
+loading. It is low during a core reset and during the other phases. From a
+window's first beat to its 2048th it stays high, and before a first beat it is
+low while ``bist_ready`` is high or the block is disabled. Between windows it
+is raised while ``CTRL.ENABLE`` is 1 and ``bist_en`` and ``bist_ready`` are
+low. Once these conditions hold, it is sampled high within four ``clk``
+cycles, counted after a reset from the domain's release. A window starts at
+the edge that accepts its first beat and then always runs to the end of its
+drain.
 When ``bist_en`` is high or ``CTRL.ENABLE`` is 0 and no beat of the next window
 has been accepted, ``edge_ready`` falls within two cycles. A beat accepted
 before it falls starts a window, which completes before ``bist_ready`` rises.
@@ -146,14 +151,22 @@ AXI4-Lite registers
 -------------------
 
 The port is an AXI4-Lite slave on ``axi_clk`` with 12-bit byte addresses and
-32-bit data. Address bits 1:0 are ignored. It takes one write and one read
-at a time, and ``s_axi_awready`` and ``s_axi_wready`` stay low while a write
-response is pending. Address and data of a
-write may come in either order or together. Every response is OKAY. Reads of
-unmapped addresses return 0, and writes to them or to read-only registers are
-ignored. A write changes only the bytes whose strobe is set. When a read and a
-write are both pending in the same cycle the write is done first, and the read
-returns the value after it. Bits that the table below does not name read 0.
+32-bit data. Address bits 1:0 are ignored. It takes one write at a time, and
+a second read address while a read response waits. Read responses return in
+order. ``s_axi_awready`` and ``s_axi_wready`` stay low while a write response
+is pending. Address and data of a write may come in either order or together.
+Every response is OKAY. Reads of unmapped addresses return 0, and writes to
+them or to read-only registers are ignored. A write changes only the bytes
+whose strobe is set.
+
+A write is pending from the edge that takes the last of its address and data,
+and a read from the edge that takes its address. A write takes effect at the
+``axi_clk`` edge before the one at which its ``s_axi_bvalid`` is first sampled
+high. A read takes the register's value at the first ``axi_clk`` edge after
+its address handshake at which no read response waits and no write is done.
+When a read and a write are both pending in the same cycle the write is
+therefore done first, and the read returns the value after it. Bits that the
+table below does not name read 0.
 
 ======= ================= ==== ============ ==========================================
 Offset  Name              Type Reset        Contents
@@ -170,7 +183,9 @@ Offset  Name              Type Reset        Contents
 
 ``CTRL.ENABLE`` at 1 lets the sequencer start windows. At 0 the window in
 progress completes and no other starts. During an AXI reset the core keeps
-the last ``CTRL.ENABLE`` it saw, and after it ``CTRL.ENABLE`` reads 1 again.
+the last ``CTRL.ENABLE`` it saw, and after it ``CTRL.ENABLE`` reads 1 again. A
+core that leaves reset while the AXI domain is in reset takes
+``CTRL.ENABLE`` as 1.
 ``STATUS.BUSY`` is 1 from the first
 accepted beat of a window to its last distance beat. ``STATUS.PHASE`` is 0
 idle (also while ``edge_ready`` waits for the first beat), 1 load, 2 column pass, 3 row pass, 4 drain. ``STATUS.CORE_RESET`` is 1
@@ -180,11 +195,13 @@ while the core domain is in reset, and the other ``STATUS`` bits then read 0.
 At the end of every window (the edge that accepts its last distance beat) the
 core sends one event that sets ``WINDOW_CYCLES``, increments ``WINDOW_COUNT``
 and sets the error bits that the window raised, all within eight ``clk``
-cycles. An event and a write of 1 to
-the same ``ERROR`` bit in the same cycle leave the bit set. An event that falls
-while the AXI domain is in reset is not recorded, and so may be the event of a
-window that ends within two ``clk`` cycles before the core domain enters
-reset.
+cycles. The window is counted at the first ``axi_clk`` edge after its last
+beat, the edge from which ``STATUS.BUSY`` reads 0, so a read that follows a
+read of ``STATUS`` showing ``BUSY`` 0 after a window sees that window's event,
+unless a reset lost it. An event and a write of 1 to the same ``ERROR`` bit in
+the same cycle leave the bit set. An event that falls while the AXI domain is
+in reset is not recorded, and so may be the event of a window that ends within
+two ``clk`` cycles before the core domain enters reset.
 
 BIST port
 ---------
@@ -195,7 +212,9 @@ through their functional pins. It owns the macros only between windows.
 ``bist_ready`` is driven by a flip-flop. It rises once ``bist_en`` is high, no
 window is in progress, and both resets are released, and it falls within two
 cycles of ``bist_en`` falling or of either domain entering reset (the
-synchronizer adds two cycles of that domain's clock after the pin). An access is accepted
+synchronizer adds two cycles of that domain's clock after the pin). Once its
+conditions hold, ``bist_ready`` is sampled high within four ``clk`` cycles,
+counted after a reset from the domain's release. An access is accepted
 at an edge where ``bist_valid`` and ``bist_ready`` are both high, and at most
 one is accepted a cycle. Accesses presented while ``bist_ready`` is low are
 ignored and may be withdrawn.
@@ -206,7 +225,8 @@ ignored and may be withdrawn.
 0 to 7          buffer macro ``2 bank + parity``, 64 bits, address ``bist_addr[8:0]``
 16 to 31        engine ``bist_sel[3:2]``, stack macro ``bist_sel[1]``, port A when
                 ``bist_sel[0]`` is 0, else port B, 32 bits in ``bist_din[31:0]``,
-                address ``bist_addr[7:0]``
+                address ``bist_addr[7:0]``; ``bist_addr[8]`` and
+                ``bist_din[63:32]`` are ignored
 8 to 15         no macro: a write is dropped, a read returns 0
 =============== ====================================================================
 
@@ -228,15 +248,14 @@ between the two clocks.
 
 Each reset pin is synchronized in its own domain by two flip-flops without
 asynchronous clear, and the second drives every reset of that domain, so that
-reset assertion and release both reach every flip-flop of the domain on one
-clock edge. The minimum length of each reset is ``ResetCycles`` cycles of its
-own clock (4 ``clk`` cycles for ``rst_n``, 4 ``axi_clk`` cycles for
-``axi_rst_n``), with both clocks running. A pin first sampled low at edge t of
-its clock puts the domain into reset just after edge t + 1, so outputs show
-their reset values when sampled at edge t + 2. Release follows the same count:
-a pin first sampled high at edge r releases the domain just after edge r + 1,
-and a ready driven by a flip-flop can be sampled high at edge r + 2 at the
-earliest.
+reset assertion and release both start on one clock edge. The minimum length
+of each reset is ``ResetCycles`` cycles of its own clock (4 ``clk`` cycles for
+``rst_n``, 4 ``axi_clk`` cycles for ``axi_rst_n``), with both clocks running.
+A pin first sampled low at edge t of its clock puts the domain into reset just
+after edge t + 1, so outputs show their reset values when sampled at edge
+t + 2. Release follows the same count: a pin first sampled high at edge r
+releases the domain just after edge r + 1, and a ready driven by a flip-flop
+can be sampled high at edge r + 2 at the earliest.
 
 ============================ ==================================================
 Event                        Outcome
@@ -250,20 +269,25 @@ Event                        Outcome
 ``axi_rst_n`` alone          AXI registers return to their reset values, the
                              AXI channels accept nothing, and a transfer in
                              progress is lost. The window in progress completes,
-                             and its event is recorded only if it falls after
-                             the AXI domain has left reset. ``bist_ready``
-                             falls. No command or event results.
+                             and its event is recorded only if it falls at or
+                             after ``axi_clk`` edge r + 2, for a pin first
+                             sampled high at edge r. ``bist_ready`` falls. No
+                             command or event results.
 both                         Every state above returns to reset.
 first cycle after a reset    Every port accepts a transfer at the first edge at
                              which its ready is sampled high.
 ============================ ==================================================
 
-The core sees the AXI domain's reset state, and the AXI domain the core's,
-through a flip-flop that both domains' resets reach on a clock edge. Signals
-between the domains are levels or toggles held for at least two ``clk``
-cycles. The flip-flop that holds the previous value of a toggle keeps sampling
-it during either domain's reset, and a change is acted on only while both
-domains are out of reset and after the two values have matched once.
+Each domain reads the other's reset state from the other synchronizer's
+second flip-flop and a flip-flop behind it, which keep the state low from just
+after edge t + 1 to just after edge r + 2. A flip-flop that the other domain reads takes its own
+domain's reset synchronously, at edge t + 2, and every other flip-flop through
+its asynchronous clear just after edge t + 1. Every signal between the domains
+therefore changes only on a clock edge and is timed as a synchronous path.
+Signals between the domains are levels or toggles held for at least two
+``clk`` cycles. The flip-flop that holds the previous value of a toggle keeps
+sampling it during either domain's reset, and a change is acted on only while
+both domains are out of reset and after the two values have matched once.
 
 Scan
 ----
