@@ -75,24 +75,80 @@ foreach name $movable {
 # move behind a buffer of their own, so that the long wire ends at its
 # input.
 proc eco_antenna_pins {report} {
-  set pins {}
+  set pins [dict create]
   set pin ""
   set channel [open $report r]
   while {[gets $channel line] >= 0} {
     if {[regexp {^\s*Pin:\s+(\S+)/(\S+) \(} $line -> inst mterm]} {
       set pin [list $inst $mterm]
-    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne "" && $pin ni $pins} {
-      lappend pins $pin
+    } elseif {[regexp {^\s*Cumulative area ratio:\s+([0-9.]+)} $line -> ratio]} {
+      set cumulative $ratio
+    } elseif {[string match "*(VIOLATED)*" $line] && $pin ne ""
+              && (![dict exists $pins $pin] || [dict get $pins $pin] < $cumulative)} {
+      dict set pins $pin $cumulative
     }
   }
   close $channel
   return $pins
 }
 
+# A diode beside the pin does not help where the router joins it through a
+# higher layer than the long wire: in run top-22 a split buffer's input kept
+# a Metal2 ratio of 402 after five diodes, 420 um from its driver. Such a
+# pin gets repeaters on the line from its driver, so that no piece of the
+# wire is longer than about 150 of ratio.
+set antenna_repeaters 0
+proc eco_antenna_repeaters {iterm ratio} {
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set count [expr {max(1, int(ceil($ratio / 150.0)) - 1)}]
+  set load $iterm
+  for {set index 1} {$index <= $count} {incr index} {
+    set share [expr {double($index) / ($count + 1)}]
+    set name ${::prefix}_repeater_[incr ::antenna_repeaters]
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list [eco_pin $load]] -buffer_name $name -net_name ${name}_net \
+      -location [list [expr {($pin_x + $share * ($driver_x - $pin_x)) / $::dbu}] \
+                      [expr {($pin_y + $share * ($driver_y - $pin_y)) / $::dbu}]]
+    set buffer ""
+    foreach other [[$load getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set buffer [$other getInst]
+      }
+    }
+    if {$buffer eq "" || [[$buffer getMaster] getName] ne "sg13g2_buf_2"} {
+      error "eco: no repeater found before [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    set load [$buffer findITerm A]
+  }
+  return $count
+}
+
+proc eco_diode_beside {iterm} {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  foreach load [[$iterm getNet] getITerms] {
+    if {[[[$load getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= 30 * $::dbu} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 set antenna_split 0
 proc eco_antenna_split {report} {
   set pins [eco_antenna_pins $report]
-  foreach pin $pins {
+  dict for {pin ratio} $pins {
     lassign $pin inst_name mterm
     set inst [$::block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -118,6 +174,11 @@ proc eco_antenna_split {report} {
       }
     }
     set count [llength $near]
+    if {$count <= 1 && [eco_diode_beside $iterm]} {
+      set added [eco_antenna_repeaters $iterm $ratio]
+      puts [format "eco: %d repeaters before %s/%s, a diode beside it left a ratio of %.1f" $added $inst_name $mterm $ratio]
+      continue
+    }
     if {$count <= 1} {
       eco_diode $iterm
       puts "eco: diode at $inst_name/$mterm, the only load near it, for the antenna rule"
@@ -129,7 +190,7 @@ proc eco_antenna_split {report} {
       -location [list [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
     puts "eco: $count loads around $inst_name/$mterm behind $name, for the antenna rule"
   }
-  return [llength $pins]
+  return [dict size $pins]
 }
 
 # a diode beside a gate input
@@ -437,7 +498,7 @@ set routed [clock seconds]
 # A pin still over the rule then gets its loads split off as above: in run
 # top-13 the second repair round left bist_buffer_data[9], 800 um long, at a
 # ratio of 272 after two rounds of diodes.
-set antenna_rounds 3
+set antenna_rounds 5
 for {set round 1} {$round <= $antenna_rounds && [check_antennas] > 0} {incr round} {
   remove_fillers
   if {$round == 1} {
