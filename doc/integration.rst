@@ -359,14 +359,15 @@ output hold was +0.037 ns (``dist_last``, fast corner). Release 1.1's worst
 setup path also started at a port (``edge_valid``, +0.075 ns,
 2026-12-23-release-2).
 
-The constraints compute the mean when they are read. Read with both levels'
-netlists flat, they also count the partitions' registers, which are clocked
-later, and every port budget moves by about 0.77 ns (2026-12-23-signoff-1,
-where this made the flat timing report fail). Timing of the flat netlists must
-therefore take the constraints as sign-off resolved them on the top, with each
-partition as its timing model. Sign-off writes them per corner as an effective
-SDC, and ``make report`` reads those from commit ``7a7ac64`` on. The hand-off
-carries the committed constraints only.
+The committed constraints (``constraints/``) compute the mean when they are
+read, with ``at_mean_arrival`` from the sign-off installation, and give every
+input and output delay the register nearest it as its reference pin. Read
+with both levels' netlists flat, they would also count the partitions'
+registers, which are clocked later, and move every port budget by about
+0.77 ns (2026-12-23-signoff-1). Sign-off resolves them on each level alone,
+the top with each partition as its timing model, and writes the result for
+every mode and corner. The hand-off constraints are that result (Views and
+timing models), and ``make report`` times the flat netlists with the top's.
 
 Scan and test
 -------------
@@ -482,22 +483,21 @@ Views and timing models
 ``make handoff`` (``flow/handoff/handoff.mk``) collects the views in
 ``build/handoff`` with a ``MANIFEST.sha256`` of every file.
 
-============================================= =====================================================
-File                                          Contents
-============================================= =====================================================
-``kampar_edt.gds``                            the top with the four partitions merged
-``kampar_edt.lef``                            abstract of the top
-``kampar_edt_{slow,typ,fast}.lib``            timing model of the top, one corner a file
-``kampar_edt.v``                              routed, scan-inserted netlist of the top
-``kampar_edt.spef``                           parasitics of the top, nominal extraction
-``kampar_edt_{slow,fast}.spef``               parasitics of the top at the slow and fast corners
-``kampar_edt.{func,shift}.sdc``               constraints of the top, one file a mode
-``kampar_edt.views.sdc``                      the functional constraints the models were timed with
-``kampar_engine.{gds,lef,v}``                 layout, abstract and netlist of the partition
-``kampar_engine.spef``, ``_{slow,fast}.spef`` parasitics of the partition
-``kampar_engine_{slow,typ,fast}.lib``         timing model of the partition
-``kampar_engine.{func,shift}.sdc``            constraints of the partition
-============================================= =====================================================
+================================================== ========================================================
+File                                               Contents
+================================================== ========================================================
+``kampar_edt.gds``                                 the top with the four partitions merged
+``kampar_edt.lef``                                 abstract of the top
+``kampar_edt_{slow,typ,fast}.lib``                 timing model of the top, one corner a file
+``kampar_edt.v``                                   routed, scan-inserted netlist of the top
+``kampar_edt.spef``                                parasitics of the top, nominal extraction
+``kampar_edt_{slow,fast}.spef``                    parasitics of the top at the slow and fast corners
+``kampar_edt.{func,shift}.{slow,typ,fast}.sdc``    constraints of the top, one file a mode and corner
+``kampar_engine.{gds,lef,v}``                      layout, abstract and netlist of the partition
+``kampar_engine.spef``, ``_{slow,fast}.spef``      parasitics of the partition
+``kampar_engine_{slow,typ,fast}.lib``              timing model of the partition
+``kampar_engine.{func,shift}.{slow,typ,fast}.sdc`` constraints of the partition, one file a mode and corner
+================================================== ========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
 ``fast_1p32V_m40C``. The set of release 1.2 was written by ``make handoff``
@@ -505,6 +505,49 @@ in 2026-12-24-release-4. Its ``MANIFEST.sha256`` gives ``kampar_edt.gds``
 as ``07c81fb1...`` and ``kampar_engine.gds`` as ``dfeb3318...``; every file
 of the set repeats byte for byte from a rebuild on the same machine
 (2026-12-24-release-4).
+
+Constraints
+~~~~~~~~~~~
+
+Each SDC file holds the constraints of one level, mode and corner as that
+level's sign-off resolved them. ``make handoff`` writes it from sign-off's
+``timing/MODE/CORNER/effective.sdc`` (``flow/handoff/sdc.tcl``) and fails if
+either level's sign-off run lacks a mode or corner. The file names only
+objects of its level's netlist, reads no other file, and states its units
+with ``set_units`` (ns, pF and kOhm, which are those of the kit's Liberty).
+Every input and output delay counts from the clock arrival at one register
+clock pin of the level (``-reference_pin``), the register that sign-off found
+nearest the mean arrival at that corner. The budgets therefore hold only with
+propagated clocks and the block's own netlist and parasitics of the same
+corner. A timer reads each file with these views:
+
+====== ====================================== ==================================== ===================
+Corner Cell Liberty                           SRAM Liberty                         SPEF of the level
+====== ====================================== ==================================== ===================
+slow   ``sg13g2_stdcell_slow_1p08V_125C.lib`` ``RM_IHPSG13_*_slow_1p08V_125C.lib`` ``_slow.spef``
+typ    ``sg13g2_stdcell_typ_1p20V_25C.lib``   ``RM_IHPSG13_*_typ_1p20V_25C.lib``   ``.spef`` (nominal)
+fast   ``sg13g2_stdcell_fast_1p32V_m40C.lib`` ``RM_IHPSG13_*_fast_1p32V_m55C.lib`` ``_fast.spef``
+====== ====================================== ==================================== ===================
+
+The top's files take the netlist ``kampar_edt.v``, the buffer macro
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` and the partition's timing model of the
+same corner (``kampar_engine_CORNER.lib``), as the top's sign-off does. The
+partition's files take ``kampar_engine.v`` and the stack macro
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. The cell Liberty must be the one that
+both levels were closed with, revision 0.1.3 as the OpenROAD flow scripts'
+SG13G2 platform carries it. The PDK's own revision 0.1.4 has other delay
+tables and pin capacitances. Read with it, the partition's hand-off
+constraints of the functional mode give a worst setup slack of -0.058 ns at
+the slow corner against sign-off's +0.207 ns, and a worst hold slack of
++0.022 ns at the fast corner against +0.050 ns (2026-12-25-top-23).
+
+``make report`` reads every hand-off SDC file in a timer session of its own
+(``flow/report/handoff_sdc.tcl``) with nothing but the hand-off and the kit's
+Liberty. The session refuses ``source`` and any file outside the hand-off, and
+the report fails when the worst setup or hold slack is more than 0.002 ns
+from the sign-off figure of the same level, mode and corner. The committed
+constraints are not part of the hand-off, since they cannot be read without
+the sign-off installation.
 
 Timing models
 ~~~~~~~~~~~~~

@@ -1038,7 +1038,8 @@ Liberty      timing models of ``kampar_engine`` and ``kampar_edt``, slow and
              fast corners
 netlist      scan-inserted netlists of both levels
 SPEF         extracted parasitics of both levels
-SDC          constraints of both levels, one set per mode
+SDC          constraints of both levels as sign-off resolved them, one file a
+             mode and corner
 ============ ==================================================================
 
 Rebank note

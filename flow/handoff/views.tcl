@@ -3,6 +3,7 @@ source flow/common/checks.tcl
 set_thread_count 4
 
 set top build/kampar_edt
+set handoff $::env(HANDOFF_DIR)
 set buffer RM_IHPSG13_1P_512x64_c2_bm_bist
 set corner $::env(VIEW_CORNER)
 array set cell_lib [list slow $kit_cell_lib(slow) typ $kit/lib/sg13g2_stdcell_typ_1p20V_25C.lib fast $kit_cell_lib(fast)]
@@ -20,11 +21,11 @@ read_liberty $engine_lib
 
 # port driving cells left out, since write_timing_model adds their delay to
 # every arc
-file mkdir build/handoff
+file mkdir $top/views $handoff
 set channel [open constraints/kampar_edt.func.sdc r]
 set text [read $channel]
 close $channel
-set views_sdc build/handoff/kampar_edt.views.sdc
+set views_sdc $top/views/kampar_edt.views.sdc
 set channel [open $views_sdc w]
 puts -nonewline $channel [regsub -all -line {^set_driving_cell .*$} $text ""]
 close $channel
@@ -37,4 +38,4 @@ set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name kampar_edt_$corner -cell_name kampar_edt build/handoff/kampar_edt_$corner.lib
+write_timing_model -library_name kampar_edt_$corner -cell_name kampar_edt $handoff/kampar_edt_$corner.lib

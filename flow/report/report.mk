@@ -9,7 +9,7 @@ report_openroad = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -th
 report:
 	@status=0; \
 	for target in report-flat-timing report-clock-skew report-clock-groups report-correlation report-utilization report-ir-drop \
-	  report-channels report-latency report-scan report-antenna; do \
+	  report-channels report-latency report-scan report-antenna report-handoff-sdc; do \
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
@@ -69,4 +69,5 @@ test-report: kit
 	$(MAKE) --no-print-directory test-report-clock-groups || status=1; \
 	$(MAKE) --no-print-directory test-correlation || status=1; \
 	$(MAKE) --no-print-directory test-report-antenna || status=1; \
+	$(MAKE) --no-print-directory test-report-handoff-sdc || status=1; \
 	exit $$status
