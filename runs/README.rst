@@ -92,4 +92,10 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                               fails
 2026-12-24-top-21              kampar_edt     SIGNOFF PASS,   +0.157     0         +0.081 0          0     see record   ``fe7e9ae``, near-limit drivers
                                               goals met                                                                 buffered, top record
+2026-12-25-rtl-4               kampar_edt     RTL tests       n/a        n/a       n/a    n/a        n/a   n/a          ``d289027``, reset crossing
+                                                                                                                        check before and after
+2026-12-25-top-22              kampar_edt     sign-off run,   +0.157     0         +0.070 0          0     see record   ``d289027``, antenna misses
+                                              antenna fails                                                             after the repair rounds
+2026-12-25-top-23              kampar_edt     SIGNOFF PASS,   +0.179     0         +0.070 0          0     see record   ``e5c4733``, antenna
+                                              goals met                                                                 repeaters, top record
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================
