@@ -13,13 +13,13 @@ protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
 Release 1.2 (2026-12-24-release-4, commit ``86e6e6f``, tag ``v1.2``) is the
-signed-off release: one ``make release`` from a clean checkout with an empty
-build folder gave SIGNOFF PASS at the release bars at both levels, the
-partition with its margin goals, passed the project's reports and wrote the
-hand-off views. Release 1.1 (2026-12-23-release-2, commit ``31884e8``, tag
-``v1.1``) stays buildable from its tag.
+last signed-off release. The current build (2026-12-25-top-23, commit
+``e5c4733``) mends its reset crossings and its hand-off constraints, and both
+of its levels are signed off with their margin goals; it is not yet a
+release. Release 1.1 (commit ``31884e8``, tag ``v1.1``) stays buildable from
+its tag.
 
-Figures come from 2026-12-24-release-4 unless another run is named: the
+Figures come from 2026-12-25-top-23 unless another run is named: the
 sign-off runs of both levels, the flows' own reports and the project's reports
 (flat timing, clock arrival, utilization, IR drop, channels, read latency,
 window time and scan shift). Figures that rest on the partition's timing model
@@ -100,7 +100,7 @@ as it stood in 2026-12-23-signoff-1.
      - both ends of every TopMetal2 strap (Power below)
 
 The gaps between engines 0 and 1 and between engines 2 and 3 are 21.60 um wide
-(channel report of 2026-12-24-release-4). The script places each group as one
+(channel report of 2026-12-25-top-23). The script places each group as one
 block inside its region, in the order in which it lists the group's pins. The
 ports in the gap between engines 0 and 1 are left free within it. The pin
 placer puts pins on the west and east edges on Metal3 and chooses Metal2 or
@@ -122,8 +122,8 @@ by engine 2's chain 0, missed output setup by 0.19 ns in functional mode at
 the slow corner, because the partition's port buffer is sized for its 10 fF
 budget and drove 0.13 pF of top wire. The top's repair rounds buffer such a
 partition output at its pin (``58ff3f7``). In the sign-off of
-2026-12-24-release-4 the worst output setup was +0.380 ns, from engine 3's
-``scan_out[0]`` to ``scan_out[12]`` at the slow corner.
+2026-12-25-top-23 the worst output setup was +0.246 ns, from engine 2's
+``scan_out[0]`` to ``scan_out[8]`` at the slow corner.
 
 Nets across the macro rows
 --------------------------
@@ -140,8 +140,8 @@ an RTL signal, when the kinds do not add up to the total, or when the plan's
 rows do not add up to its count. It also writes every crossing net with its
 kind to ``build/report/channels_nets.txt``.
 
-In the routed top of 2026-12-24-release-4 467 functional nets cross, 326 in
-the spine and 141 in the end lanes, with 2 scan and 6 clock nets besides. The
+In the routed top of 2026-12-25-top-23 460 functional nets cross, 330 in
+the spine and 130 in the end lanes, with 4 scan and 7 clock nets besides. The
 breakdown below is that run's channel report.
 
 .. list-table::
@@ -152,48 +152,40 @@ breakdown below is that run's channel report.
      - Nets
      - Largest groups (nets)
    * - plan signals
-     - 367
-     - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (58),
-       ``bist_data`` (39), ``bist_buffer_data`` (33), ``engine_bist_dout`` (32)
+     - 355
+     - ``u_bank_arbiter.column_word`` (64), ``u_tile_buffer.row_merge`` (61),
+       ``bist_data`` (35), ``bist_buffer_data`` (32), ``engine_bist_dout`` (32)
    * - reset and scan-enable trees
-     - 20
-     - ``scan_en`` (11), ``core_rst_n`` (6), ``test_mode`` (3)
+     - 11
+     - ``scan_en`` (4), ``core_rst_n`` (4), ``test_mode`` (3)
    * - buffered segments of plan signals
-     - 48
-     - ``bist_buffer_data`` (31), ``packer_read_addr`` (5),
-       ``bist_buffer_addr`` (3), ``row_pass`` (2), ``bist_buffer_macro`` (2)
+     - 51
+     - ``bist_buffer_data`` (33), ``bist_buffer_addr`` (8), ``row_pass`` (3),
+       ``bist_buffer_macro`` (2), ``ingest_bank`` (1)
    * - others
-     - 32
-     - ``engine_bist_dout`` (17), ``u_tile_buffer.read_data`` (4),
-       ``u_bist_port.engine_index`` (3), scan chain links (2)
+     - 43
+     - ``engine_bist_dout`` (22), scan chain links (5),
+       ``u_output_packer.issue_count`` (3), ``u_bist_port.engine_index`` (3)
    * - total
-     - 467
+     - 460
      -
 
 The column words carry both the southbound write bus and the northbound
 column-pass lanes, and ``row_merge`` is the south row word under the name that
-synthesis kept. The plan's signals cross on 367 nets. None of the 16 scan
-pins of engines 2 and 3 cross, because those pins are on the south edge, and
-``scan_en``, ``test_mode`` and the core reset are counted with the trees. The
-last stage of the stack read-back mux is placed south of the line, so 32 nets
-carry the 64 read-back signals of engines 2 and 3 north, and 17 partial muxes
-of engines 0 and 1 cross south to reach it (counted with the others). Every bit
-of the north row word crosses. Its merge with the south row word
-(``bist_data``, for the output packer) is placed partly on each side of the
-line, so the north row word crosses on 73 nets and the south row word on 59,
-against 66 each in the plan.
-
-Against the plan's rows, the BIST port and the stack macros of engines 2 and 3
-cross on 81 nets against 112, and the scan, test mode and reset row on none
-against 19, since those nets are counted as trees. The write bus, the
-column-pass lanes and the sequencer cross on as many nets as planned, and the
-arbiter's two control rows on 41 against 33. The nets beyond the plan (467
-against 409) come mainly from buffering. The BIST port's request register
-drives the engines on both sides, and its buffer trees split before they reach
-the rows, so 31 of its 32 data bits and 3 of its address bits cross twice,
-once on the way to engine 2 and once on the way to engine 3. Among the others,
-2 nets cross only to reach the scan input of the next flip-flop in a top scan
-chain.
+synthesis kept. None of the 16 scan pins of engines 2 and 3 cross, because
+those pins are on the south edge, and ``scan_en``, ``test_mode`` and the core
+reset are counted with the trees. Against the plan's rows, the write bus, the
+column-pass lanes and the sequencer cross on as many nets as planned, the
+north row word on 69 and the south row word on 62 against 66 each, the
+arbiter's control rows on 36 against 33, and the BIST port and the stack
+macros of engines 2 and 3 on 75 against 112. The scan, test mode and reset
+row crosses on none against 19, since those nets are counted as trees. The
+nets beyond the plan (460 against 409) come mainly from buffering. The BIST
+port's request register drives the engines on both sides, and its buffer trees
+split before they reach the rows, so most of its data bits cross twice, once
+on the way to engine 2 and once on the way to engine 3. The last stage of the
+stack read-back mux is placed south of the line, so partial muxes of engines 0
+and 1 cross south to reach it (counted with the others).
 
 Clocks
 ------
@@ -249,17 +241,18 @@ that path. In the top's own timing of 2026-12-24-release-3 it held by
 0.12 ns at the fast corner with the 0.30 ns hold uncertainty between the
 clocks, so it holds while ``axi_clk`` reaches its pin up to about 0.37 ns
 after ``clk``; it has not been read by group since. The top's sign-off in
-2026-12-24-release-4 meets hold on every path at every corner and in both
-modes, with a worst of +0.037 ns at the fast corner (``dist_last`` to its
-port).
+2026-12-25-top-23 meets hold on every path at every corner and in both
+modes, with a worst of +0.070 ns at the fast corner, at
+``u_axi_regs.window_cycles[22]``, which takes the window event's data from
+the ``clk`` domain.
 
 In chip-level timing ``axi_clk`` must be generated from the same source as
 ``clk`` through the divider, so that the two clock pins of the block's model
 are related. The insertion delay from the ``clk`` pin to the flip-flops of both
-levels is 2.0 to 4.7 ns at the slow corner and 0.8 to 2.0 ns at the fast
-corner, and from the ``axi_clk`` pin 2.96 to 2.98 ns and 1.24 to 1.26 ns, with
-the 5% late derate (flat timing of 2026-12-24-release-4). The Kampar-EDT plan
-gives them by group in "Measured clock arrival".
+levels is 1.95 to 4.22 ns at the slow corner and 0.81 to 1.78 ns at the fast
+corner, and from the ``axi_clk`` pin 2.96 to 3.15 ns and 1.25 to 1.33 ns, with
+the 5% late derate (flat timing of 2026-12-25-top-23). The Kampar-EDT plan
+gives them by group in "Measured clock arrival" for release 1.2.
 
 Resets
 ------
@@ -283,15 +276,12 @@ stage cannot fail. In ``test_mode`` the synchronizers are bypassed and both
 resets come straight from the pins. The shift constraints time them as ports,
 ``rst_n`` against ``clk`` and ``axi_rst_n`` against ``axi_clk``, driven by the
 tester in step with the clock. The top's repair after routing takes that
-shift-mode hold check too (2026-12-23-top-14). The reset pins met it with at
-least 0.08 ns at every corner in the sign-off of 2026-12-23-release-2; the
-sign-off of 2026-12-24-release-4 met hold in shift mode at every corner
-(+0.037 ns at worst, fast corner). The top's testbench applies each reset alone at
-its minimum length in mid-window (``reset_core``, ``reset_axi``) and both
-together (``reset_both``). These runs passed in 2026-12-23-signoff-1 on the
-RTL and on the synthesized and routed netlists, and on the RTL of commit
-``3d86f45``, which release 1.2 ships, in 2026-12-24-rtl-3, and on the routed
-netlists in the gate-level runs of the sign-off of 2026-12-24-release-4.
+shift-mode hold check too (2026-12-23-top-14). The sign-off of
+2026-12-25-top-23 met hold in shift mode at every corner (+0.070 ns at worst,
+fast corner). The top's testbench applies each reset alone at its minimum
+length in mid-window (``reset_core``, ``reset_axi``) and both together
+(``reset_both``). These runs passed on the RTL of ``d289027`` (2026-12-25-rtl-4)
+and in the gate-level runs of the sign-off of 2026-12-25-top-23.
 
 Port timing
 -----------
@@ -347,17 +337,18 @@ detector is adjacent, the distance stream 3.8 ns, and AXI4-Lite 8.5 ns of its
 half the core period, and every port a quarter of the shift period.
 
 Sign-off allows each port register 0.5 ns from the mean clock arrival in
-functional mode. In 2026-12-24-release-4 the mean was 2.752 ns for ``clk``
-and 2.828 ns for ``axi_clk`` at the slow corner, and 1.156 and 1.193 ns at
-the fast corner. The widest ``clk`` port register was
-``u_output_packer.read_index[0]`` at 0.488 ns before the mean (slow corner),
-12 ps inside the bound, and the ``axi_clk`` port registers lay within
-0.008 ns. The worst setup path of that top starts at a port (``dist_ready``
-to ``u_output_packer.credits[2]``, +0.021 ns at the slow corner), so the
-distance stream's 3.8 ns budget outside the block must be kept, and its worst
-output hold was +0.037 ns (``dist_last``, fast corner). Release 1.1's worst
-setup path also started at a port (``edge_valid``, +0.075 ns,
-2026-12-23-release-2).
+functional mode. In 2026-12-25-top-23 the mean was 2.691 ns for ``clk`` and
+2.841 ns for ``axi_clk`` at the slow corner, and 1.125 and 1.198 ns at the
+fast corner. The widest ``clk`` port register was ``bist_buffer_macro[2]`` at
+0.284 ns after the mean (slow corner), and the widest ``axi_clk`` port
+register the flop behind the AXI reset synchronizer, which ends scan chain
+19, at 0.163 ns. The worst setup path of that top lies inside it
+(``ingest_valid`` to a buffer macro's ``A_DIN[34]``, +0.179 ns at the slow
+corner), the worst output setup is +0.246 ns (``scan_out[8]``) and the worst
+output hold +0.145 ns (``s_axi_awready``, fast corner). Release 1.2's worst
+setup path started at a port (``dist_ready``, +0.021 ns,
+2026-12-24-release-4), so the distance stream's 3.8 ns budget outside the
+block must be kept.
 
 The committed constraints (``constraints/``) compute the mean when they are
 read, with ``at_mean_arrival`` from the sign-off installation, and give every
@@ -384,15 +375,14 @@ Chains    Level          Clock       Flip-flops          Pins
 4 to 7    ``u_engine1``  ``clk``     584, 585, 585, 585  north, east of engine 1
 8 to 11   ``u_engine2``  ``clk``     584, 585, 585, 585  south, between engines 2 and 3
 12 to 15  ``u_engine3``  ``clk``     584, 585, 585, 585  south, east of engine 3
-16 to 18  top            ``clk``     950, 951, 951       north-west strip
+16 to 18  top            ``clk``     951, 951, 951       north-west strip
 19        top            ``axi_clk`` 104                 north-east strip
 ========= ============== =========== =================== ===================================
 
-The lengths are those stitched in 2026-12-24-release-4 (the flows' own scan
-reports), the same as in release 1.1. ``make report`` shifts every chain of
-both routed databases in simulation (``tests/scan``) in every ``make
-signoff``, and a copy with one chain link cut fails (2026-12-23-probe-1). It
-passed on the databases of 2026-12-24-release-4.
+The lengths are those stitched in 2026-12-25-top-23 (the flows' own scan
+reports). ``make report`` shifts every chain of both routed databases in
+simulation (``tests/scan``) in every ``make signoff``, and a copy with one
+chain link cut fails. It passed on the databases of 2026-12-25-top-23.
 The top's netlist there holds the partitions as empty cells, so chains 16 to
 19 are simulated alone and the partitions' chains in the partition's
 netlist.
@@ -464,18 +454,19 @@ The drop is analysed by each level's sign-off and summed by ``make report``.
 ========================== ======== ================= ================= =================================
 Level                      Limit    ``VDD``           ``VSS``           Run
 ========================== ======== ================= ================= =================================
-``kampar_engine``          1.5%     0.068% (0.811 mV) 0.061% (0.736 mV) 2026-12-24-release-4
-``kampar_edt`` own grid    1.5%     0.211% (2.53 mV)  0.208% (2.50 mV)  2026-12-24-release-4, estimate
-both levels summed         3%       0.278% (3.341 mV) 0.270% (3.236 mV) ``make report`` in
-                                                                        2026-12-24-release-4, estimate
+``kampar_engine``          1.5%     0.068% (0.811 mV) 0.061% (0.736 mV) 2026-12-25-top-23
+``kampar_edt`` own grid    1.5%     0.213% (2.55 mV)  0.210% (2.52 mV)  2026-12-25-top-23, estimate
+both levels summed         3%       0.280% (3.361 mV) 0.271% (3.256 mV) ``make report`` in
+                                                                        2026-12-25-top-23, estimate
 ========================== ======== ================= ================= =================================
 
 The analysis is static at the typical corner with the power of the
-``workload`` run, 75.53 mW for the whole block. The top draws each
+``workload`` run, 76.49 mW for the whole block. The top draws each
 partition's current at its supply pins from the 13.18 mW of the partition's
 own run, so the top's figure and the sum are estimates. The sum adds the
 worst drop of each level wherever it lies. The top's drop at the partitions'
-supply pins is 2.14 to 2.18 mV on ``VDD`` and 2.12 to 2.19 mV on ``VSS`` (2026-12-24-release-4).
+supply pins is 2.14 to 2.19 mV on ``VDD`` and 2.12 to 2.20 mV on ``VSS``
+(2026-12-25-top-23).
 
 Views and timing models
 -----------------------
@@ -500,11 +491,10 @@ File                                               Contents
 ================================================== ========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The set of release 1.2 was written by ``make handoff``
-in 2026-12-24-release-4. Its ``MANIFEST.sha256`` gives ``kampar_edt.gds``
-as ``07c81fb1...`` and ``kampar_engine.gds`` as ``dfeb3318...``; every file
-of the set repeats byte for byte from a rebuild on the same machine
-(2026-12-24-release-4).
+``fast_1p32V_m40C``. The set of the current build was written by ``make
+handoff`` in 2026-12-25-top-23. Its ``MANIFEST.sha256`` gives
+``kampar_edt.gds`` as ``ffa50a44...`` and ``kampar_engine.gds`` as
+``dfeb3318...``, the partition's GDS of release 1.2.
 
 Constraints
 ~~~~~~~~~~~
@@ -569,32 +559,31 @@ boundary, so chip timing that reads ``kampar_edt_*.lib`` does not see the
 block's internal paths. Those are covered by the sign-off of each level. The
 top's times its netlist and parasitics with ``kampar_engine_*.lib`` for the
 partitions, and the partition's times its own layout. In
-2026-12-24-release-4 the partition's sign-off gave setup +0.207 ns slow and
-hold +0.050 ns fast, and the top's setup +0.021 ns slow (functional mode) and
-hold +0.037 ns at worst over its modes and corners. In 2026-12-23-top-5, the last run that
+2026-12-25-top-23 the partition's sign-off gave setup +0.207 ns slow and
+hold +0.050 ns fast, and the top's setup +0.179 ns slow (functional mode) and
+hold +0.070 ns at worst over its modes and corners. In 2026-12-23-top-5, the last run that
 compared them, the sessions that wrote the top's models reported the same
 worst slacks as that run's sign-off.
 
 ``make report`` times both netlists flat, with four copies of the partition's
 parasitics and the constraints as sign-off resolved them on the top (Port
-timing). In 2026-12-24-release-4 flat setup was +0.021 ns at the slow corner
-and flat hold +0.037 ns at the fast corner. Both worst paths lie in the top
-(``dist_ready`` to ``u_output_packer.credits[2]``, and ``dist_last`` to its
-port) and equal the top's own figures; the partitions' own are +0.207 ns and
-+0.050 ns. The paths across the partition pins, from the same report:
+timing). In 2026-12-25-top-23 flat setup was +0.179 ns at the slow corner,
+on the top's own worst path, and flat hold +0.050 ns at the fast corner,
+inside engine 1, equal to the partition's own. The paths across the partition
+pins, from the same report:
 
 ============= ====================== ===================== ====================== =====================
 Partition     Inputs, setup slow     Inputs, hold fast     Outputs, setup slow    Outputs, hold fast
 ============= ====================== ===================== ====================== =====================
-``u_engine0`` +1.407                 +0.057                +2.824                 +0.647
-``u_engine1`` +1.016                 +0.054                +1.448                 +0.694
-``u_engine2`` +0.842                 +0.039                +2.527                 +0.665
-``u_engine3`` +0.992                 +0.088                +1.900                 +0.655
+``u_engine0`` +0.997                 +0.051                +2.996                 +0.537
+``u_engine1`` +0.753                 +0.077                +1.820                 +0.589
+``u_engine2`` +0.309                 +0.125                +3.645                 +0.514
+``u_engine3`` +0.621                 +0.080                +2.162                 +0.654
 ============= ====================== ===================== ====================== =====================
 
 Slacks in ns. The worst input path of every engine, setup and hold, ends in
 its read FIFO (``u_read_fifo.data_q``) and starts at the tile buffer's
-``bist_returned`` registers.
+``packer_returned`` or ``row_returned`` registers.
 
 Abstracts
 ~~~~~~~~~
@@ -640,26 +629,18 @@ merged layout, or protect each input of the block with a diode.
 Open items
 ----------
 
-These items stand against release 1.2 as built in 2026-12-24-release-4.
-``signoff/pending`` is empty, and both levels are signed off.
+These items stand against the build of 2026-12-25-top-23. ``signoff/pending``
+is empty, and both levels are signed off.
 
-* The top's setup margin at sign-off is 21 ps, on the input path from
-  ``dist_ready`` to ``u_output_packer.credits[2]``; the distance stream's
-  3.8 ns budget outside the block must be kept. The flow's own timing read
-  the same path at +0.132 ns because it chose the register that the port
-  budgets count from before reading the wires, 0.11 ns off sign-off's
-  (2026-12-24-probe-2). Sign-off's figure is the one to use.
-* The widest ``clk`` port register is 12 ps inside the 0.5 ns bound.
-* In release 1.2's flow the second repair round put a hold delay cell on a
-  functional path (``hold14120`` in 2026-12-24-top-16), and the trim stage
-  after the rounds took it out. It came from the functional hold pass, whose
-  setup guard compares the design's worst slack before and after each cell:
-  with the worst at -0.012 ns on an output path that the early reference
-  register read 0.11 ns harsh, the cell passed (2026-12-24-probe-2).
-* Under a stricter reading of the kit's antenna deck, in which a layer's
-  ratio counts until more than 0.16 um2 of diffusion joins the net, two gate
-  inputs of release 1.2's top read cumulative ratios of 200.42 and 200.00
-  against 200: ``_07552_/A1`` (o21ai, Metal3) and the delay cell
-  ``pin_hold_2613338/A`` on ``u_bank_arbiter.gen_queue[1].u_write_queue.ready``
-  (Metal2), 2026-12-24-probe-2. The kit's deck and the router's check pass
-  them. Release 1.1's top had three such inputs (2026-12-23-probe-1).
+* Both levels are closed on the cell Liberty of the OpenROAD flow scripts'
+  SG13G2 platform (revision 0.1.3), which sign-off reads. With the kit's own
+  revision 0.1.4 the partition misses setup by 0.058 ns at the slow corner
+  (Constraints above). Chip timing must use revision 0.1.3 or time the block
+  again.
+* The widest ``axi_clk`` port register is the flop behind the AXI reset
+  synchronizer, 0.163 ns after the mean at the slow corner, where the other
+  ``axi_clk`` port registers lie within 0.019 ns.
+* Release 1.2 (``v1.2``), the last signed-off release, reads its reset state
+  across the clock domains from flip-flops with an asynchronous clear, whose
+  path into the other domain no timing check covers, and its hand-off SDC
+  files need the sign-off installation. The current build mends both.
