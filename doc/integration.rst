@@ -12,14 +12,16 @@ Metal5 inside the block, and the chip reaches its supply on TopMetal2. Ports,
 protocols and registers are specified in the Kampar-EDT interface, and the
 floorplan and clocking in the Kampar-EDT plan.
 
-Release 1.2 (2026-12-24-release-4, commit ``86e6e6f``, tag ``v1.2``) is the
-last signed-off release. The current build (2026-12-25-top-23, commit
-``e5c4733``) mends its reset crossings and its hand-off constraints, and both
-of its levels are signed off with their margin goals; it is not yet a
-release. Release 1.1 (commit ``31884e8``, tag ``v1.1``) stays buildable from
-its tag.
+Release 1.3 (2026-12-25-release-5, commit ``e8e9549``, tag ``v1.3``) is the
+signed-off release: one ``make release`` from a clean checkout with an empty
+build folder gave SIGNOFF PASS at the release bars at both levels with their
+margin goals, passed the project's reports and wrote the hand-off views. Its
+databases and hand-off are byte-identical to those of 2026-12-25-top-23.
+Release 1.2 (commit ``86e6e6f``, tag ``v1.2``) and release 1.1 (commit
+``31884e8``, tag ``v1.1``) stay buildable from their tags.
 
-Figures come from 2026-12-25-top-23 unless another run is named: the
+Figures come from 2026-12-25-top-23, the same layout as release 1.3, unless
+another run is named: the
 sign-off runs of both levels, the flows' own reports and the project's reports
 (flat timing, clock arrival, utilization, IR drop, channels, read latency,
 window time and scan shift). Figures that rest on the partition's timing model
@@ -491,8 +493,9 @@ File                                               Contents
 ================================================== ========================================================
 
 The corners are ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The set of the current build was written by ``make
-handoff`` in 2026-12-25-top-23. Its ``MANIFEST.sha256`` gives
+``fast_1p32V_m40C``. The set of release 1.3 was written by ``make handoff``
+in 2026-12-25-release-5, the same file for file as in 2026-12-25-top-23. Its
+``MANIFEST.sha256`` gives
 ``kampar_edt.gds`` as ``ffa50a44...`` and ``kampar_engine.gds`` as
 ``dfeb3318...``, the partition's GDS of release 1.2.
 
@@ -629,8 +632,8 @@ merged layout, or protect each input of the block with a diode.
 Open items
 ----------
 
-These items stand against the build of 2026-12-25-top-23. ``signoff/pending``
-is empty, and both levels are signed off.
+These items stand against release 1.3. ``signoff/pending`` is empty, and
+both levels are signed off.
 
 * Both levels are closed on the cell Liberty of the OpenROAD flow scripts'
   SG13G2 platform (revision 0.1.3), which sign-off reads. With the kit's own
@@ -640,7 +643,7 @@ is empty, and both levels are signed off.
 * The widest ``axi_clk`` port register is the flop behind the AXI reset
   synchronizer, 0.163 ns after the mean at the slow corner, where the other
   ``axi_clk`` port registers lie within 0.019 ns.
-* Release 1.2 (``v1.2``), the last signed-off release, reads its reset state
-  across the clock domains from flip-flops with an asynchronous clear, whose
-  path into the other domain no timing check covers, and its hand-off SDC
-  files need the sign-off installation. The current build mends both.
+* Release 1.2 (``v1.2``) reads its reset state across the clock domains from
+  flip-flops with an asynchronous clear, whose path into the other domain no
+  timing check covers, and its hand-off SDC files need the sign-off
+  installation. Release 1.3 mends both, so release 1.2 must not be used.

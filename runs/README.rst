@@ -98,4 +98,6 @@ Run                            Level          Stage reached   WNS (ns)   TNS (ns
                                               antenna fails                                                             after the repair rounds
 2026-12-25-top-23              kampar_edt     SIGNOFF PASS,   +0.179     0         +0.070 0          0     see record   ``e5c4733``, antenna
                                               goals met                                                                 repeaters, top record
+2026-12-25-release-5           both           SIGNOFF PASS,   +0.179     0         +0.070 0          0     see record   ``e8e9549``, make release
+                                              release                                                                   from a clean checkout, v1.3
 ============================== ============== =============== ========== ========= ====== ========== ===== ============ ==============================

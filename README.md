@@ -20,13 +20,14 @@ channels and strips.
 
 ## Status
 
-**Release 1.2 is the signed-off release** (tag `v1.2`, one `make release`
-from a clean checkout of `86e6e6f`, run 2026-12-24-release-4). Release 1.1
-(tag `v1.1`, `31884e8`) stays buildable from its tag. Release 1.2 has two
-defects that the current build mends, so a new `make release` is the next
-step; until it has run, the current build's figures below come from
-`signoff run --record` on the build of `e5c4733` (run 2026-12-25-top-23),
-with the partition's own sign-off beside it.
+**Release 1.3 is the signed-off release** (tag `v1.3`, one `make release`
+from a clean checkout of `e8e9549` with an empty build folder, run
+2026-12-25-release-5: SIGNOFF PASS at the release bars for both levels with
+their margin goals, every project report passed, 105 minutes). Its top
+database, GDS and hand-off are byte-identical to those of run
+2026-12-25-top-23, whose record gives the details. Release 1.2 (tag `v1.2`,
+`86e6e6f`) and release 1.1 (tag `v1.1`, `31884e8`) stay buildable from their
+tags.
 
 Changes since release 1.2:
 
@@ -52,7 +53,7 @@ Changes since release 1.2:
 - The interface states the AXI4-Lite read and write timing, the ready
   figures and the event limits that verification needs (`fd4ab49`).
 
-| Figure | Release 1.2 (release-4) | top-23 | Goal or limit |
+| Figure | Release 1.2 (release-4) | Release 1.3 (release-5, top-23) | Goal or limit |
 |---|---|---|---|
 | Top setup slack, slow, functional, sign-off | +0.021 ns | +0.179 ns | +0.10 ns (goal) |
 | Top hold slack, worst corner and mode, sign-off | +0.037 ns (fast) | +0.070 ns (fast) | +0.03 ns (goal) |
@@ -67,14 +68,14 @@ Changes since release 1.2:
 | Top's own cells, cell area | 19,199, 358,226 um2 | 19,502, 363,800 um2 | |
 | Whole block power (workload) | 75.53 mW | 76.49 mW | |
 
-The figures of both levels, each signed off (SIGNOFF PASS) with
-`signoff run` on the build of `e5c4733` in 2026-12-25-top-23; the partition
-is unchanged since release 1.2 and gave the same figures:
+The release 1.3 figures of both levels, signed off at the release bars in
+2026-12-25-release-5 (details in 2026-12-25-top-23, the same databases); the
+partition is unchanged since release 1.2 and gave the same figures:
 
 | Target (specification) | Limit | Measured | State |
 |---|---|---|---|
-| `signoff run`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals met | met |
-| `signoff run --record`, top | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals met | met; not yet at the release bars |
+| `signoff run --release`, partition | SIGNOFF PASS | SIGNOFF PASS, 30 checks, goals met | met |
+| `signoff run --release`, top | SIGNOFF PASS | SIGNOFF PASS, 31 checks, goals met | met |
 | Core clock, partition, slow corner with OCV | 8.47 ns | WNS +0.207 ns | met |
 | Hold, partition, every corner | 0 | +0.050 ns (fast) | met |
 | Core clock, top, slow corner with OCV | 8.47 ns | WNS +0.179 ns (`ingest_valid` to `u_bank3_odd` `A_DIN[34]`) | met |
@@ -97,13 +98,14 @@ is unchanged since release 1.2 and gave the same figures:
 Closed: the specification, the review table, the reference model, the RTL;
 the testbench with gate-level runs of both levels; the directed latency test;
 proofs on the partition's envelope build; constraints of both levels and
-modes; the reset crossings; both levels of the current build signed off, the
-top at its goals; flat timing across the levels; hand-off constraints that
-read alone.
+modes; the reset crossings; both levels of release 1.3 signed off at the
+release bars, the top at its goals; flat timing across the levels; hand-off
+views and constraints that read alone (`build/handoff` of the release run,
+not committed; its `MANIFEST.sha256` gives `kampar_edt.gds` as
+`ffa50a44...`).
 
-Open: nothing is pending in `signoff/pending`. The current build is not yet
-a release (no `make release` run, no `v1.3` tag). The weaknesses below are
-not mended.
+Open: nothing is pending in `signoff/pending`. The weaknesses below are not
+mended; the cell Liberty revision is the one that a chip team meets first.
 
 ### RTL freeze
 
@@ -158,10 +160,10 @@ survivor left the top's draw with rtl-2.
 
 Known weaknesses, found in the runs and not yet mended:
 
-- Release 1.2 (the signed-off release) has the untimed reset crossings and
-  a hand-off whose SDC cannot be read without the sign-off installation, and
-  signs off at +0.021 ns of top setup on an input path. The current build
-  mends all three; release 1.2's databases are not changed.
+- Release 1.2 has the untimed reset crossings and a hand-off whose SDC
+  cannot be read without the sign-off installation, and signs off at
+  +0.021 ns of top setup on an input path. Release 1.3 mends all three;
+  release 1.2's databases are not changed.
 - Both levels are closed, and signed off, on the cell Liberty of the OpenROAD
   flow scripts' SG13G2 platform (revision 0.1.3), which sign-off reads. The
   kit's own `libs.ref` Liberty is revision 0.1.4, with other delay tables.
@@ -286,8 +288,8 @@ whole `signoff run` on each (the partition's beside the top's flow, the top's
 last, since its levels check reads the partition's run), the project's own
 hand-off views and the reports, which read the hand-off. It runs every step and fails at the end if
 any step failed. `make release` is the same run with the release bars
-(`signoff run --release`), and took 106 minutes from an empty build folder
-on 15 cores (2026-12-24-release-4). A release run compares the figures with
+(`signoff run --release`), and took 105 minutes from an empty build folder
+on 15 cores (2026-12-25-release-5). A release run compares the figures with
 `runs/signoff.csv` and cannot write it, so after a change that moves them
 each level's `signoff run --record` must run, as a run of its own, before the
 release (2026-12-24-release-3, 2026-12-24-top-16). Its parts:
