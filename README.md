@@ -285,9 +285,9 @@ minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
-last, since its levels check reads the partition's run), the project's own
-hand-off views and the reports, which read the hand-off. It runs every step and fails at the end if
-any step failed. `make release` is the same run with the release bars
+last, since its levels check reads the partition's run), the hand-off views
+and the project's own reports, which read the hand-off. It runs every step
+and fails at the end if any step failed. `make release` is the same run with the release bars
 (`signoff run --release`), and took 105 minutes from an empty build folder
 on 15 cores (2026-12-25-release-5). A release run compares the figures with
 `runs/signoff.csv` and cannot write it, so after a change that moves them
