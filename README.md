@@ -87,6 +87,7 @@ partition is unchanged since release 1.2 and gave the same figures:
 | Flat timing across both levels | 0 | setup +0.179 ns slow (top path), hold +0.050 ns fast (partition path, equal to the partition's own) (`make report`) | met |
 | Static IR drop per rail, both levels summed | 3% | VDD 0.28%, VSS 0.27% (`make report`) | met |
 | Plain channel between partitions | 30 um | none wider (`make report`) | met |
+| Nets across the macro rows (plan's count) | 409 signals | 460 functional nets (330 spine, 130 end lanes) (`make report`) | reported, 1.12 times the plan |
 | Window time, pop-maximizing window | 28,000 cycles | 18,959 cycles | met |
 | Read latency, request port to data, no contention | 4 cycles | 4 at every engine port, RTL and routed netlists (`make report`, latency test) | met |
 | Scan shift, every chain | all chains shift | both routed databases pass; a cut link fails (`make report`) | met |
@@ -216,11 +217,11 @@ Known weaknesses, found in the runs and not yet mended:
   before that change.
 - Sign-off does not read the proofs, so the partition's survivor stays a
   survivor in its draw.
-- Functional nets across the macro rows exceed the plan's 409 signals: 464
-  on release 1.1's top (release-2) and 467 on release 1.2's (release-4, 326
-  spine, 141 end lanes). The channel report breaks them down by kind: 367
-  carry the plan's signals, 48 are buffered segments of plan signals (mostly
-  the BIST port's data), 20 belong to the reset and scan-enable trees and 32
+- Functional nets across the macro rows exceed the plan's 409 signals: 467
+  on release 1.2's top (release-4) and 460 on release 1.3's (top-23, 330
+  spine, 130 end lanes). The channel report breaks them down by kind: 355
+  carry the plan's signals, 51 are buffered segments of plan signals (mostly
+  the BIST port's data), 11 belong to the reset and scan-enable trees and 43
   are others (integration notes, Nets across the macro rows).
 - The top outline is 3,487.68 um wide, 1.4% over the plan, to widen the lanes
   at the ends of the macro rows (top-1).
