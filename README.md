@@ -281,8 +281,8 @@ prove-engine`), `signoff run --only lock,design,bench,mutants,coverage` on
 both levels, the partition's flow through global placement with the floorplan
 and scan target check, `signoff run --early` on both levels, and the
 partition's placement with the scan-shift simulation. On a clean clone of
-`e8e9549` with an empty home it ended `ci: 13 passed, 0 failed` after 17
-minutes.
+`d66e641` (the code of release 1.3) with an empty home it ended `ci: 13
+passed, 0 failed` after 20 minutes.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, runs the
 whole `signoff run` on each (the partition's beside the top's flow, the top's
